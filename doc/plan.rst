@@ -1,0 +1,296 @@
+Design plan
+===========
+
+grysbok-rtr is a five-port mesh router core in ASAP7, flat, clocked at 850 MHz.
+Four link units with CRC, go-back-N retry and SRAM replay stores, five input
+buffers of two virtual channels, a switch allocator with a 5x5 128-bit crossbar,
+a reorder unit that ejects packets in order, a local port and an AHB-Lite
+register block make up the block. What it does at its ports is specified in
+the interface specification. This document gives the implementation: pipeline,
+units, memories, clocks and floorplan, with the sizes and margins that follow
+from them.
+
+Pipeline
+--------
+
+Latency is counted in ``core_clk`` edges from the edge that captures a flit in
+the receiver's input register (edge 1) to the edge at which the testbench first
+samples it at the output port. The output register is loaded at edge 5 and
+sampled at the next edge, so the testbench measures 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Link in to link out
+     - Link in to local out
+   * - 1
+     - receiver input register
+     - same
+   * - 2
+     - CRC and sequence check, write to the virtual channel, route candidates
+     - same
+   * - 3
+     - switch allocation (grant register)
+     - same
+   * - 4
+     - crossbar output register (transmit staging)
+     - crossbar output register (reorder input)
+   * - 5
+     - sequence stamp, CRC, replay write, link output register
+     - window check, bypass into the local output register
+   * - measured
+     - 5, against a limit of 7
+     - 5, against a limit of 8
+
+Units
+-----
+
+Port numbers are fixed across the design: 0 north, 1 east, 2 south, 3 west,
+4 local. A route mask has one bit for each output in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Clock
+     - Contents
+   * - ``link_unit``
+     - 4
+     - ``core_clk`` for the input register, link gate for the rest
+     - receiver, transmitter with a three-entry staging FIFO, replay store
+       (``rtr_sram_256x128``), restart and pause control, counters
+   * - ``input_buffer``
+     - 5
+     - gate of its link unit, or the local gate
+     - two virtual channels of ``BUF_DEPTH`` flits in flops, route candidates
+   * - ``switch_alloc``
+     - 1
+     - switch gate
+     - output choice by load, separable allocation, output ownership, credits
+   * - ``crossbar``
+     - 1
+     - switch gate
+     - one 4:1 multiplexer and output register per output
+   * - ``reorder``
+     - 1
+     - reorder gate
+     - input queue, 32 contexts, store of two banks (two ``rtr_sram_256x128``),
+       release, acknowledgement bookkeeping, local output register
+   * - ``local_port``
+     - 1
+     - local gate
+     - host input, stamping table, acknowledgement packets
+   * - ``regs``
+     - 1
+     - ``hclk`` and ``core_clk``
+     - AHB-Lite slave, configuration, crossings, snapshot, events
+   * - ``rtr_sync``, ``rtr_clock_gate``, ``rtr_sram_256x64``, ``rtr_sram_256x128``
+     -
+     -
+     - wrappers for synchronizers, clock gates and SRAM macros
+
+Unit interfaces
+---------------
+
+Every unit has ``clk`` (its gated clock), ``rst_n`` (the synchronized core
+reset, active low, acted on synchronously) and a ``clock_request`` output. The
+top drives each unit gate's enable from ``clock_request``. A unit must hold
+``clock_request`` high in every cycle in which any of its registers could change
+at the next edge: while ``rst_n`` is low and for one cycle after, while it holds
+a flit, a credit or free-slot update, an owed or unacknowledged item or a running
+timer, and whenever one of its inputs brings an event (a flit, a credit, a
+command, ``cfg_update``, a change of ``link_up``). Every event pulse that a unit
+drives from a register is cleared in the next cycle, so the unit keeps its clock
+for that cycle too.
+
+Configuration and commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``regs`` drives these from ``core_clk`` registers that are not gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``cfg_valid``
+     - 1
+     - ``CONFIG_VALID`` as the core holds it
+   * - ``cfg_inject_stop``
+     - 1
+     - ``INJECT_STOP``
+   * - ``cfg_x``, ``cfg_y``
+     - 3 each
+     - this node's mesh position
+   * - ``cfg_node``
+     - 5
+     - this node's number
+   * - ``cfg_timeout``
+     - 12
+     - replay timeout in cycles, already raised to 16 where it is lower
+   * - ``cfg_update``
+     - 1
+     - one-cycle pulse in the cycle after any of the above changed
+   * - ``cmd_valid``
+     - 1
+     - one-cycle pulse. Every unit acts on the command at the next edge.
+   * - ``cmd_node``
+     - 5
+     - node for ``cmd_clear_node``
+   * - ``cmd_clear_node``, ``cmd_clear_all``, ``cmd_clear_counters``, ``cmd_clear_events``
+     - 1 each
+     - the command bits, valid with ``cmd_valid``
+
+Link unit to input buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``write_valid``, ``write_vc``, ``write_flit[127:0]``
+     - writer
+     - combinational. The buffer stores the flit at the next edge.
+   * - ``vc_count[2*3-1:0]``
+     - buffer
+     - registered occupancy of each channel (3 bits each, channel 0 low). It
+       includes every write up to the last edge and drops at the edge that pops
+       a flit. The writer may write to a channel only while its count is below
+       ``BUF_DEPTH``. A slot is therefore held for three cycles (written, granted,
+       popped), and ``BUF_DEPTH`` = 3 carries one flit per cycle per channel.
+
+The local port is the writer of input buffer 4, with the same signals.
+
+Input buffer to switch allocator and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``head_valid[1:0]``
+     - buffer
+     - the channel has a flit that is not already granted
+   * - ``head_first[1:0]``, ``head_last[1:0]``
+     - buffer
+     - that flit is a head (types 01 and 00) or a tail (types 10 and 00)
+   * - ``head_route[2*5-1:0]``
+     - buffer
+     - the permitted minimal outputs of that flit's packet under the odd-even
+       turn model, computed when its head was written
+   * - ``read_valid``, ``read_vc``
+     - allocator
+     - registered grant. During this cycle ``read_flit`` is the head flit of
+       channel ``read_vc``, and the buffer pops it at the next edge. The
+       ``head_*`` outputs already describe the flit behind it.
+   * - ``read_flit[127:0]``
+     - buffer
+     - the granted flit
+
+Allocator to crossbar and outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``select_valid[4:0]``, ``select_input[5*3-1:0]``
+     - allocator
+     - registered. Output o takes ``read_flit`` of input ``select_input[o]``
+       at the next edge.
+   * - ``out_valid[4:0]``, ``out_flit[5*128-1:0]``
+     - crossbar
+     - output registers. Output 0 to 3 feed the link transmitters, output 4 the
+       reorder input.
+   * - ``credit_return[4:0]``
+     - link units, reorder
+     - registered one-cycle pulses. Each returns one credit to the allocator. A
+       link unit returns one when a flit leaves the crossbar register or its
+       staging FIFO (sent or discarded). The allocator may use a returned credit
+       for the grant at the next edge.
+
+The allocator starts with ``STAGE_DEPTH`` = 3 credits for each link output (the
+staging FIFO) and ``QUEUE_DEPTH`` = 4 for the local output (the reorder input
+queue). Credits, flits in the crossbar
+register and flits in the staging FIFO always add up to the depth. The loop is
+grant, crossbar register, output register with the credit pulse, then the next
+grant, so three credits carry one flit per cycle.
+
+Reorder unit and local port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``owed_query_node[4:0]``
+     - local port
+     - combinational. The node of the head that the local port is stamping.
+   * - ``owed_valid``, ``owed_seq[11:0]``
+     - reorder
+     - combinational from registers. A release acknowledgement is owed to that
+       node, with this sequence.
+   * - ``owed_taken``, ``owed_taken_node[4:0]``
+     - local port
+     - the head stamped at the next edge carries the debt. The reorder unit
+       clears it at that edge.
+   * - ``ack_request_valid``, ``ack_request_node[4:0]``, ``ack_request_x[2:0]``, ``ack_request_y[2:0]``, ``ack_request_seq[11:0]``
+     - reorder
+     - registered. A one-flit acknowledgement packet is due to that node.
+   * - ``ack_request_taken``
+     - local port
+     - the local port writes that packet at the next edge, and the reorder unit
+       clears the debt then.
+   * - ``release_ack_valid``, ``release_ack_node[4:0]``, ``release_ack_seq[11:0]``
+     - reorder
+     - registered one-cycle pulse. A head (or an acknowledgement packet) from
+       that node arrived with ack_valid set. The stamping entry for the node
+       takes it.
+
+Status and counters
+~~~~~~~~~~~~~~~~~~~
+
+Each unit keeps its own counters and sticky events, clears them on
+``cmd_clear_counters`` and ``cmd_clear_events``, and drives them to ``regs`` from
+registers. A link unit drives ``crc_errors``, ``nacks``, ``replays`` (16 bits
+each), ``link_running``, the events ``event_link_error``, ``event_timeout`` and
+``event_link_down``, and ``drained``. The reorder unit drives ``drops``,
+``cut_packets``, ``event_drop`` and ``drained``. The local port drives
+``host_errors`` and ``drained``. The switch unit drives ``drained``.
+
+Memories
+--------
+
+Every 256 x 128 store is two fakeram_256x64 macros side by side (bits [63:0] and
+[127:64]) with one address, clock, chip enable and write enable, reached only
+through ``rtr_sram_256x128``. The macro registers its read data at the clock
+edge, and its output is undefined in a cycle after one without chip enable, so
+every read is captured in a register at the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Address
+   * - replay store of each link
+     - 4 x 2
+     - link seq[7:0]
+   * - reorder bank 0 and bank 1
+     - 2 x 2
+     - {source node, slot, index[1]}, bank = slot[0] xor index[0]
+
+The replay store is written by new flits and read only during replay, never both
+in one cycle. A reorder bank read wins over a write, which waits in a two-entry
+queue that drains into whichever bank is free.
