@@ -294,3 +294,34 @@ every read is captured in a register at the next edge.
 The replay store is written by new flits and read only during replay, never both
 in one cycle. A reorder bank read wins over a write, which waits in a two-entry
 queue that drains into whichever bank is free.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the middle of the south edge and ``hclk`` on the east
+edge. Seven unit clock gates sit near the root of the ``core_clk`` tree: one for
+each link unit with its input buffer, one for the local port with its input
+buffer, one for the switch allocator with the crossbar, and one for the reorder
+unit. The receivers' input registers and the register block's core side run on
+the ungated clock. Synthesis adds fine clock gates on enabled registers. Every
+SRAM clock is behind its unit's gate. The replay macros are clocked about 60 ps
+early, because their input paths have about 1 ns of setup slack and their 50 ps
+hold would otherwise need delay cells on some 600 pins.
+
+Each reset pin enters a two-flop synchronizer of plain flip-flops in its own
+domain. Every register has a synchronous reset or none, since no ASAP7 scan flop
+has an asynchronous one. The register block also synchronizes ``core_rst_n``
+into the ``hclk`` domain, to complete accesses while the core is in reset.
+
+The register block reaches the core through a four-phase request and
+acknowledge in each direction, each through a two-flop synchronizer, with the
+data held stable from request to acknowledge. The event flags cross as levels
+through two-flop synchronizers. No other signal crosses between the clocks.
+
+Scan
+----
+
+Sixteen scan chains are stitched after global placement, by location. No chain
+mixes the two clocks, so no lock-up latch is needed, and the chains of one domain
+differ in length by at most 10%. ``scan_en`` drives every scan flop and the test
+enable of every clock gate. The SRAM contents are not tested by this block.
