@@ -1,19 +1,70 @@
 {
   "top": "grysbok_rtr",
-  "files": [],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  "files": [
+    "rtl/crossbar.v",
+    "rtl/input_buffer.v",
+    "rtl/link_receiver.v",
+    "rtl/link_transmitter.v",
+    "rtl/link_unit.v",
+    "rtl/local_port.v",
+    "rtl/regs.v",
+    "rtl/regs_ahb.v",
+    "rtl/regs_core.v",
+    "rtl/reorder.v",
+    "rtl/reorder_acks.v",
+    "rtl/reorder_arbiter.v",
+    "rtl/reorder_check.v",
+    "rtl/reorder_context.v",
+    "rtl/reorder_output.v",
+    "rtl/reorder_queue.v",
+    "rtl/reorder_write_queue.v",
+    "rtl/route_select.v",
+    "rtl/rtr_clock_gate.v",
+    "rtl/rtr_crc16.v",
+    "rtl/rtr_sram_256x128.v",
+    "rtl/rtr_sram_256x64.v",
+    "rtl/rtr_sync.v",
+    "rtl/switch_alloc.v",
+    "rtl/grysbok_rtr.v"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

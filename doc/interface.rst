@@ -221,8 +221,11 @@ range (and, for a negative one, is not the next new sequence) is ignored.
 
 If flits are held and no acknowledgement that releases a flit has arrived for
 ``TIMEOUT`` cycles, the transmitter sends every held flit again from the oldest,
-counts a replay and raises the ``TIMEOUT`` event. A negative acknowledgement also
-counts a replay.
+counts a replay and raises the ``TIMEOUT`` event. The timer stands still during a
+replay and while the link is paused. A negative acknowledgement that makes the
+transmitter send something again also counts a replay. New flits wait in the
+cycle in which a negative acknowledgement is being checked, so none goes out
+between the negative acknowledgement and the replay.
 
 A link output sends one packet from head to tail before it starts the next. The
 transmitter needs no ready signal from the PCS, because the PCS takes a word in
@@ -239,7 +242,11 @@ increments the expected sequence and owes an acknowledgement.
 When a flit fails one of those tests, the receiver sends one negative
 acknowledgement carrying the expected sequence, counts it, and drops every flit
 until a flit with the expected sequence arrives. A flit that fails while a
-negative acknowledgement is already outstanding is dropped silently.
+negative acknowledgement is already outstanding is dropped silently, unless its
+sequence is lower than that of the flit received before it. That marks a new
+replay pass, and the receiver sends the negative acknowledgement again, because
+the first one may have been lost while the pass holds only flits that it already
+has. A bad CRC counts as a failed flit only in the running state.
 
 The acknowledgement fields of a good word are acted on in the same cycle as its
 flit, whether or not the flit is accepted.
@@ -350,10 +357,14 @@ keeps ``loc_in_ready`` running:
 
 - a body or tail flit with no open packet (for example the rest of a packet that a
   core reset cut),
-- a packet whose dest_node is this node's own number (the block has no path from
-  the local input to the local output),
+- a packet whose dest_node is this node's own number, or whose dest_x and
+  dest_y are this node's own position (the block has no path from the local
+  input to the local output),
 - flits after the fourth of a packet. The fourth flit is sent as a tail, and the
   flits that follow up to the host's tail are discarded.
+
+A head that arrives while the host's previous packet has no tail closes that
+packet with a cut marker, and counts an error, before it is stamped.
 
 Ejection
 ~~~~~~~~
@@ -582,6 +593,9 @@ Resets
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
+
+Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and 4 ``hclk``
+cycles, so that both domains see it.
 
 While ``core_rst_n`` is asserted (and two cycles after it rises), link outputs
 send idle words, incoming link words are ignored, ``loc_in_ready`` and
