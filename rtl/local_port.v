@@ -110,13 +110,15 @@ module local_port #(
     wire       main_head;
     wire       main_tail;
     wire [4:0] dest_node;
+    wire       own_position;
     wire       own_node;
 
     assign main_type = main_flit[113:112];
     assign main_head = ~main_type[1];
     assign main_tail = ~main_type[0];
     assign dest_node = main_flit[FLIT_DEST_NODE_HI:FLIT_DEST_NODE_LO];
-    assign own_node  = (dest_node == cfg_node);
+    assign own_position = (main_flit[FLIT_DEST_X_HI:FLIT_DEST_X_LO] == cfg_x) & (main_flit[FLIT_DEST_Y_HI:FLIT_DEST_Y_LO] == cfg_y);
+    assign own_node  = (dest_node == cfg_node) | own_position;
 
     // stamping table
     reg [11:0] next_seq   [0:31];
