@@ -1,0 +1,115 @@
+# Physical design stages
+
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= $(SYNTH_NETLIST)
+PNR_SDC ?= sdc/grysbok_rtr_func.sdc
+PLATFORM_DIR ?= build/platform/asap7
+PLATFORM_STAMP ?= build/platform/asap7.sha256
+REPLAY_ARRANGEMENT ?= setback
+OPENROAD ?= openroad
+LAYOUT_IMAGE ?= build/grysbok_rtr_place.png
+
+PNR_SUMS = $(PNR_DIR)/sums
+PNR_COMMON = flow/settings.tcl flow/common.tcl $(PNR_SDC) $(PLATFORM_STAMP)
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
+    PNR_DIR=$(PNR_DIR) REPLAY_ARRANGEMENT=$(REPLAY_ARRANGEMENT)
+CHECK_ENV = $(PNR_ENV) QT_QPA_PLATFORM=offscreen
+
+.PHONY: floorplan place bands ir-estimate layout-image check-floorplan check-floorplan-fails r9-compare pnr-force
+
+floorplan: $(PNR_DIR)/3_pdn.odb
+place: $(PNR_DIR)/5_place.odb
+bands: $(PNR_DIR)/reports/bands.rpt
+layout-image: $(LAYOUT_IMAGE)
+
+# A stage's sum file changes only when the content of its inputs does, so a
+# touched file with the same content redoes nothing.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out pnr-force,$^); echo "arrangement $(REPLAY_ARRANGEMENT)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+define run_stage
+	@test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	set -o pipefail; $(PNR_ENV) $(PNR_RUN) $(1) 2>&1 | tee $(PNR_DIR)/logs/$(2).log
+endef
+
+pnr-force:
+
+$(PNR_SUMS)/floorplan.sum: $(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl pnr-force
+	$(content_sum)
+
+$(PNR_SUMS)/scan_swap.sum: $(PNR_COMMON) flow/scan_swap.tcl pnr-force
+	$(content_sum)
+
+$(PNR_SUMS)/pdn.sum: $(PNR_COMMON) flow/pdn.tcl pnr-force
+	$(content_sum)
+
+$(PNR_SUMS)/scan_stitch.sum: $(PNR_COMMON) flow/scan_stitch.tcl pnr-force
+	$(content_sum)
+
+$(PNR_SUMS)/place.sum: $(PNR_COMMON) flow/place.tcl pnr-force
+	$(content_sum)
+
+$(PNR_SUMS)/bands.sum: $(PNR_COMMON) flow/bands.tcl pnr-force
+	$(content_sum)
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_SUMS)/floorplan.sum
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+$(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_SUMS)/scan_swap.sum
+	$(call run_stage,flow/scan_swap.tcl,2_scan_swap)
+
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan_swap.odb $(PNR_SUMS)/pdn.sum
+	$(call run_stage,flow/pdn.tcl,3_pdn)
+
+$(PNR_DIR)/4_scan_stitch.odb: $(PNR_DIR)/3_pdn.odb $(PNR_SUMS)/scan_stitch.sum
+	$(call run_stage,flow/scan_stitch.tcl,4_scan_stitch)
+
+$(PNR_DIR)/5_place.odb: $(PNR_DIR)/4_scan_stitch.odb $(PNR_SUMS)/place.sum
+	$(call run_stage,flow/place.tcl,5_place)
+
+$(PNR_DIR)/2_scan_swap.def: $(PNR_DIR)/2_scan_swap.odb ;
+$(PNR_DIR)/5_place.def: $(PNR_DIR)/5_place.odb ;
+
+$(PNR_DIR)/reports/bands.rpt: $(PNR_DIR)/5_place.odb $(PNR_SUMS)/bands.sum
+	$(call run_stage,flow/bands.tcl,bands)
+
+$(LAYOUT_IMAGE): $(PNR_DIR)/5_place.def scripts/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PNR_DIR)/5_place.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl
+
+# Hold the placed design and the settings to the floorplan and scan targets
+check-floorplan: $(PNR_DIR)/5_place.def $(PNR_DIR)/2_scan_swap.def
+	$(CHECK_ENV) CHECK_STAGE=start CHECK_DEF=$(PNR_DIR)/2_scan_swap.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DEF=$(PNR_DIR)/5_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Show the check failing on a copy with a turned macro and a north pin moved west
+check-floorplan-fails: $(PNR_DIR)/5_place.def $(PNR_DIR)/2_scan_swap.def
+	sed -e '/fakeram_256x64/{s/ N ;/ E ;/;s/ FN ;/ E ;/}' \
+	    -e '/^ *- link_n_in_flit\[0\] /,/;/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 12 100000 )/' \
+	    $(PNR_DIR)/5_place.def > $(PNR_DIR)/broken_place.def
+	if $(CHECK_ENV) CHECK_DEF=$(PNR_DIR)/broken_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/logs/check_floorplan_fails.log 2>&1; then \
+	    echo "the check passed a broken layout"; exit 1; fi
+	grep -E '^FAIL' $(PNR_DIR)/logs/check_floorplan_fails.log
+	grep -q 'orientation' $(PNR_DIR)/logs/check_floorplan_fails.log
+	grep -q 'link_n_in_flit\[0\]' $(PNR_DIR)/logs/check_floorplan_fails.log
+	@echo "the check failed on the broken layout, as it must"
+
+# Place both replay arrangements and compare their bands
+r9-compare:
+	$(MAKE) bands REPLAY_ARRANGEMENT=setback PNR_DIR=build/pnr
+	$(MAKE) bands REPLAY_ARRANGEMENT=flush PNR_DIR=build/pnr_flush
+	cat build/pnr/reports/bands.rpt build/pnr_flush/reports/bands.rpt
+
+# Estimate the static drop from bumps on a square grid
+ir-estimate: $(PNR_DIR)/reports/ir.rpt
+
+$(PNR_SUMS)/ir.sum: $(PNR_COMMON) flow/ir.tcl pnr-force
+	$(content_sum)
+
+$(PNR_DIR)/reports/ir.rpt: $(PNR_DIR)/5_place.odb $(PNR_SUMS)/ir.sum
+	$(call run_stage,flow/ir.tcl,ir)
