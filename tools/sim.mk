@@ -1,0 +1,59 @@
+# Simulation of the testbench with Verilator and Poppy
+#
+#   make -f tools/sim.mk bench TEST=smoke
+#   make -f tools/sim.mk bench-all
+#   make -f tools/sim.mk poppy TEST=regs
+
+SIM_BUILD ?= build/sim
+TEST ?= smoke
+PERIOD_NS ?= 1.176
+TESTS ?= smoke latency workload idle retry reorder credits core_reset fabric_reset regs link_events
+VERILATOR ?= verilator
+POPPY ?= poppy
+SEED ?= 1
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TB_FILES := $(shell cat tb/grysbok_rtr_tb.f)
+MODEL_FILES := tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+BENCH_EXE := $(SIM_BUILD)/verilator/Vgrysbok_rtr_tb
+
+.PHONY: bench bench-all bench-build poppy poppy-all
+
+bench-build: $(BENCH_EXE)
+
+$(BENCH_EXE): $(RTL_FILES) $(MODEL_FILES) $(TB_FILES) tb/grysbok_rtr_tb.f
+	mkdir -p $(SIM_BUILD)/verilator
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique -Irtl --top-module grysbok_rtr_tb \
+	  -Mdir $(SIM_BUILD)/verilator $(MODEL_FILES) $(RTL_FILES) -f tb/grysbok_rtr_tb.f
+
+# one run; passes when the last line is BENCH PASS
+bench: $(BENCH_EXE)
+	$(BENCH_EXE) +verilator+rand+reset+2 +verilator+seed+$(SEED) +test=$(TEST) +scan_out_low \
+	  +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/$(TEST).log 2>&1; status=$$?; \
+	  tail -3 $(SIM_BUILD)/$(TEST).log; \
+	  test $$status -eq 0 && test "`tail -n 1 $(SIM_BUILD)/$(TEST).log`" = "BENCH PASS"
+
+bench-all: $(BENCH_EXE)
+	@failed=""; for t in $(TESTS); do \
+	  $(MAKE) -f tools/sim.mk --no-print-directory bench TEST=$$t > /dev/null 2>&1 || failed="$$failed $$t"; \
+	  printf '%-14s %s\n' $$t "`tail -n 1 $(SIM_BUILD)/$$t.log`"; \
+	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+# four-state run from an unknown start
+$(SIM_BUILD)/poppy.f: $(RTL_FILES) $(MODEL_FILES) tb/grysbok_rtr_tb.f
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' +incdir+rtl $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) > $@
+
+poppy: $(SIM_BUILD)/poppy.f
+	$(POPPY) sim -f $(SIM_BUILD)/poppy.f --top grysbok_rtr_tb --timescale 1ns/1ps --threads 2 \
+	  --build-threads 2 --cache $(SIM_BUILD)/poppy --seed $(SEED) +test=$(TEST) +period_ns=$(PERIOD_NS) \
+	  > $(SIM_BUILD)/poppy_$(TEST).log 2>&1; status=$$?; \
+	  tail -3 $(SIM_BUILD)/poppy_$(TEST).log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(SIM_BUILD)/poppy_$(TEST).log
+
+poppy-all: $(SIM_BUILD)/poppy.f
+	@failed=""; for t in $(TESTS); do \
+	  $(MAKE) -f tools/sim.mk --no-print-directory poppy TEST=$$t > /dev/null 2>&1 || failed="$$failed $$t"; \
+	  printf '%-14s %s\n' $$t "`grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/poppy_$$t.log | tail -n 1`"; \
+	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
