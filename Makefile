@@ -12,14 +12,16 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
 
-.PHONY: all platform ci-signoff early ci check clean
+.PHONY: all platform ci-signoff early ci check clean FORCE
+
+FORCE:
 
 all: place
 
 # Build the platform copy without the withdrawn memory
 platform: $(PLATFORM_STAMP)
 
-$(PLATFORM_STAMP): scripts/tech_setup.sh
+$(PLATFORM_STAMP): scripts/tech_setup.sh FORCE
 	scripts/tech_setup.sh $(PLATFORM_DIR)
 
 # Run the sign-off checks that need only the sources

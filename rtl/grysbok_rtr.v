@@ -1,7 +1,7 @@
 // Mesh router core
 
 module grysbok_rtr #(
-    parameter BUF_DEPTH = 3
+    parameter BUF_DEPTH = 4
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
