@@ -325,3 +325,137 @@ Sixteen scan chains are stitched after global placement, by location. No chain
 mixes the two clocks, so no lock-up latch is needed, and the chains of one domain
 differ in length by at most 10%. ``scan_en`` drives every scan flop and the test
 enable of every clock gate. The SRAM contents are not tested by this block.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+Starting utilization counts the synthesized cells as their scan versions, plus
+the macros, over the core area. At ``BUF_DEPTH`` = 4 the first full synthesis
+(run S01) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells at synthesis (45,285 cells)
+     - 7,873
+   * - scan swap, 15,052 flops at +0.073 um2
+     - 1,099
+   * - twelve macros of 16.72 x 42.00 um
+     - 8,427
+   * - total
+     - 17,399
+   * - core at 53% starting utilization
+     - 32,828
+
+The floorplan script derives the core from the netlist it reads, keeps the
+aspect ratio near 1.1 (wider than tall, for the crowded south edge) and rounds
+both sides to whole steps of the macro grid.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Contents
+     - Pins
+   * - north
+     - north link
+     - 331
+   * - east
+     - east link, AHB-Lite (87), ``hclk``, ``hresetn``
+     - 420
+   * - south
+     - local port (260), south link, ``core_clk``, ``core_rst_n``
+     - 593
+   * - west
+     - west link, scan (33)
+     - 364
+
+A link port is 2 x 165 + 1 = 331 pins. The south edge is the busiest, at about
+0.31 um of edge for each pin over a 186 um core, against a 0.048 um track pitch
+on M4 and M5.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers. After the
+setup uncertainty of 35 ps, each interface leaves this much of the cycle inside
+the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside
+     - What uses it
+   * - link inputs
+     - 590 ps
+     - 551 ps
+     - straight into the receiver's input register
+   * - link outputs
+     - 590 ps
+     - 551 ps
+     - from the link output register, clock to output and the port buffer
+   * - ``loc_in_*``
+     - 470 ps
+     - 671 ps
+     - the local port's input and skid registers
+   * - ``loc_out_ready``
+     - 470 ps
+     - 671 ps
+     - enables of the reorder unit's output register and skid entries
+   * - ``ahb_*``
+     - 1,100 ps of 2,500
+     - 1,365 ps
+     - the address and data phase registers
+
+Paths between the two clocks and from the reset pins are bounded at one
+``core_clk`` period (1,176 ps) without clock latency. The held data of a crossing
+is stable for at least two ``hclk`` cycles before the synchronized request or
+acknowledge loads it, so the bound leaves more than 1 ns of margin.
+
+Credit loops
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Length
+     - Depth
+     - Rate
+   * - input buffer slot: written, granted, popped, seen by the writer
+     - 3 cycles
+     - ``BUF_DEPTH`` = 4
+     - one flit per cycle for each channel, one slot spare
+   * - link staging: grant, crossbar register, output register with the credit
+     - 3 cycles
+     - 3 credits
+     - one flit per cycle
+   * - reorder input queue
+     - 3 cycles
+     - 4 credits
+     - one flit per cycle, one entry for a flit that waits for the output
+
+At ``BUF_DEPTH`` = 2 the buffer carries two flits in three cycles for each
+channel, but a link stream then falls to about 0.27 flits per cycle (run S01),
+because every overrun is answered with a negative acknowledgement and costs a
+go-back-N round trip. The link has no other back-pressure.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan estimated 40 to 60 mW of cells and 36 mW of macros (3 mW each), near
+3 W/mm2 over the core. The first placed design read 54 mW in all with default
+activity (run P01), and the static drop estimate at that power, with bumps
+assumed at a 40 um pitch on each rail, was 1.7% on VDD and 1.6% on VSS against
+the limit of 3%. The grid is therefore built up to M9 from the first floorplan.
+The sign-off figure needs the workload's activity.
