@@ -1,0 +1,605 @@
+// Link protocol peer
+`timescale 1ns/1ps
+package rtr_link_peer_pkg;
+  import rtr_tb_pkg::*;
+
+  class link_peer;
+    string name;
+    int port;
+    bit judge;
+
+    // restart control
+    int state;
+    bit configured;
+    int config_wait;
+    bit link_up;
+    bit was_up;
+    int down_grace;
+
+    // transmitter
+    logic [8:0] tx_next;
+    logic [8:0] held_base;
+    flit_t held[$];
+    int replay_index;
+    int timer;
+    int timeout_cycles;
+    flit_t txq[$];
+    bit tx_open;
+    bit tx_discard;
+
+    // receiver
+    logic [8:0] rx_expected;
+    bit nack_out;
+    bit nack_pending;
+    bit ack_owed;
+    bit ack_force;
+    bit rx_open;
+    int rx_open_seq;
+
+    // what the block sends: checks on its transmitter
+    logic [8:0] mon_next;
+    flit_t mon_history[512];
+    bit mon_replay;
+    bit mon_rise;
+    logic [8:0] mon_acked;
+    bit dut_ack_seen;
+    logic [8:0] dut_last_ack;
+    int repeat_allowed;
+    bit rx_any;
+    logic [8:0] rx_last_seq;
+
+    // error injection and behaviour
+    int tx_corrupt_pm;
+    int tx_drop_pm;
+    int malformed_pm;
+    int rx_corrupt_pm;
+    int rx_drop_pm;
+    int reject_pm;
+    bit ack_flitless;
+    bit ack_hold;
+    int deaf_words;
+    int deaf_flits;
+    int rogue_flits;
+    int rx_space;
+
+    // tallies
+    int bad_words_sent;
+    int bad_words_taken;
+    int nacks_sent;
+    int nacks_seen;
+    int nacks_delivered;
+    int replay_episodes;
+    int rise_episodes;
+    int own_timeouts;
+    int own_replays;
+    int restarts;
+    int new_flits_sent;
+    int flits_taken;
+    int acks_seen;
+    int flitless_acks_sent;
+    int restart_requests_seen;
+    int restart_answers_seen;
+    int other_words_seen;
+    peer_event_t events[$];
+
+    function new(string peer_name, int peer_port);
+      name = peer_name;
+      port = peer_port;
+      timeout_cycles = 300;
+      judge = 0;
+      link_up = 1;
+      was_up = 1;
+      down_grace = 0;
+      clear_knobs();
+      clear_tallies();
+      cold_start(1);
+    endfunction
+
+    function void clear_knobs();
+      tx_corrupt_pm = 0;
+      tx_drop_pm = 0;
+      malformed_pm = 0;
+      rx_corrupt_pm = 0;
+      rx_drop_pm = 0;
+      reject_pm = 0;
+      ack_flitless = 0;
+      ack_hold = 0;
+      deaf_words = 0;
+      deaf_flits = 0;
+      rogue_flits = 0;
+      rx_space = -1;
+    endfunction
+
+    function void clear_tallies();
+      bad_words_sent = 0;
+      bad_words_taken = 0;
+      nacks_sent = 0;
+      nacks_seen = 0;
+      nacks_delivered = 0;
+      replay_episodes = 0;
+      rise_episodes = 0;
+      own_timeouts = 0;
+      own_replays = 0;
+      restarts = 0;
+      new_flits_sent = 0;
+      flits_taken = 0;
+      acks_seen = 0;
+      flitless_acks_sent = 0;
+      restart_requests_seen = 0;
+      restart_answers_seen = 0;
+      other_words_seen = 0;
+    endfunction
+
+    // start both directions at sequence 0
+    function void zero_sequences();
+      tx_next = 0;
+      held_base = 0;
+      held.delete();
+      replay_index = -1;
+      timer = 0;
+      rx_expected = 0;
+      nack_out = 0;
+      nack_pending = 0;
+      ack_owed = 0;
+      ack_force = 0;
+      mon_next = 0;
+      mon_replay = 0;
+      mon_rise = 0;
+      mon_acked = 9'd511;
+      dut_ack_seen = 0;
+      repeat_allowed = 0;
+      rx_any = 0;
+      rx_last_seq = 0;
+    endfunction
+
+    function void cold_start(bit is_configured);
+      state = LINK_RESTART;
+      configured = is_configured;
+      config_wait = 0;
+      txq.delete();
+      tx_open = 0;
+      tx_discard = 0;
+      rx_open = 0;
+      zero_sequences();
+    endfunction
+
+    function void post(int kind, flit_t flit);
+      peer_event_t e;
+      e.kind = kind;
+      e.flit = flit;
+      e.cycle = cycle;
+      events.push_back(e);
+    endfunction
+
+    // the neighbour node itself is reset: everything it holds is lost
+    function void own_reset(int wait_cycles);
+      post(EV_RESTART, '0);
+      if (rx_open)
+        post(EV_LOST, cut_marker(rx_open_seq));
+      foreach (txq[i])
+        post(EV_DISCARD, txq[i]);
+      cold_start(0);
+      config_wait = wait_cycles;
+      if (wait_cycles == 0)
+        configured = 1;
+      restarts++;
+    endfunction
+
+    // a running unit takes a restart request
+    function void restart_from_request();
+      post(EV_RESTART, '0);
+      if (rx_open)
+        post(EV_CUT, cut_marker(rx_open_seq));
+      rx_open = 0;
+      if (tx_open)
+        tx_discard = 1;
+      tx_open = 0;
+      zero_sequences();
+      state = LINK_ANSWER;
+      restarts++;
+    endfunction
+
+    // queue access goes through methods: Verilator 5.046 loses wide queue
+    // elements reached through a variable index into an array of handles
+    function void push_flit(flit_t f);
+      txq.push_back(f);
+    endfunction
+
+    function int queued();
+      return txq.size();
+    endfunction
+
+    function bit next_event(output peer_event_t e);
+      if (events.size() == 0)
+        return 0;
+      e = events.pop_front();
+      return 1;
+    endfunction
+
+    function bit running();
+      return state == LINK_RUNNING;
+    endfunction
+
+    function int held_count();
+      return held.size();
+    endfunction
+
+    function bit quiet();
+      return txq.size() == 0 && held.size() == 0 && !tx_open;
+    endfunction
+
+    function void go_running();
+      state = LINK_RUNNING;
+    endfunction
+
+    // checks on every word that the block drives
+    function void monitor(link_word_t w);
+      if (!judge)
+        return;
+      if ($isunknown({w.valid, w.seq, w.ack_valid, w.nack, w.ack_seq, w.crc})) begin
+        fail($sformatf("link %s output has unknown control bits", name));
+        return;
+      end
+      if (word_idle(w)) begin
+        if (w !== '0)
+          fail($sformatf("link %s idle word is not all zero", name));
+        return;
+      end
+      if (!link_up && down_grace == 0)
+        fail($sformatf("link %s sends while link_up is low", name));
+      if (w.crc !== word_crc(w))
+        fail($sformatf("link %s word has a bad CRC", name));
+      if (!w.valid && w.flit !== '0)
+        fail($sformatf("link %s flitless word has a non-zero flit field", name));
+      if (w.valid && w.ack_valid && w.nack) begin
+        fail($sformatf("link %s sends a malformed word", name));
+        return;
+      end
+      if (!w.valid && w.ack_valid && w.nack) begin
+        if (w.ack_seq[8:1] != 0)
+          fail($sformatf("link %s restart word with ack_seq %0d", name, w.ack_seq));
+        if (w.ack_seq[0])
+          restart_answers_seen++;
+        else
+          restart_requests_seen++;
+        return;
+      end
+      other_words_seen++;
+      if (w.nack)
+        nacks_seen++;
+      if (state != LINK_RUNNING || !link_up)
+        return;
+
+      // sequence order, replays and the 256 limit
+      if (w.valid) begin
+        if (w.seq == mon_next) begin
+          if (((mon_next - mon_acked) & 9'h1FF) > 256)
+            fail($sformatf("link %s sends flit %0d with more than 256 unacknowledged", name, w.seq));
+          mon_history[w.seq] = w.flit;
+          mon_next = mon_next + 1;
+          mon_replay = 0;
+          mon_rise = 0;
+        end else begin
+          int back;
+          back = (mon_next - w.seq) & 9'h1FF;
+          if (back > 256)
+            fail($sformatf("link %s sends sequence %0d, next new is %0d", name, w.seq, mon_next));
+          else if (w.flit !== mon_history[w.seq])
+            fail($sformatf("link %s replays sequence %0d with a different flit", name, w.seq));
+          if (!mon_replay) begin
+            mon_replay = 1;
+            if (mon_rise)
+              rise_episodes++;
+            else
+              replay_episodes++;
+          end
+        end
+      end
+
+      // acknowledgement only when it changed
+      if (w.ack_valid && !w.nack) begin
+        acks_seen++;
+        if (dut_ack_seen && w.ack_seq == dut_last_ack) begin
+          if (repeat_allowed == 0)
+            fail($sformatf("link %s repeats acknowledgement %0d", name, w.ack_seq));
+          else
+            repeat_allowed--;
+        end
+        dut_ack_seen = 1;
+        dut_last_ack = w.ack_seq;
+      end
+    endfunction
+
+    function void release_to(int count);
+      for (int i = 0; i < count; i++)
+        void'(held.pop_front());
+      held_base = held_base + 9'(count);
+      if (replay_index >= 0) begin
+        replay_index -= count;
+        if (replay_index < 0)
+          replay_index = 0;
+        if (replay_index >= held.size())
+          replay_index = -1;
+      end
+    endfunction
+
+    function void take_ack(logic [8:0] a);
+      int d;
+      d = (a - held_base) & 9'h1FF;
+      if (d < held.size()) begin
+        release_to(d + 1);
+        timer = 0;
+      end else if (a != held_base - 9'd1 && judge)
+        fail($sformatf("link %s acknowledges %0d, held %0d..%0d", name, a, held_base,
+                       held_base + 9'(held.size()) - 9'd1));
+    endfunction
+
+    function void take_nack(logic [8:0] n);
+      int d;
+      d = (n - held_base) & 9'h1FF;
+      if (d <= held.size()) begin
+        release_to(d);
+        timer = 0;
+        if (held.size() > 0) begin
+          replay_index = 0;
+          own_replays++;
+        end
+      end else if (judge)
+        fail($sformatf("link %s nacks %0d, held %0d..%0d", name, n, held_base,
+                       held_base + 9'(held.size()) - 9'd1));
+    endfunction
+
+    function void flit_failed();
+      if (!nack_out) begin
+        nack_out = 1;
+        nack_pending = 1;
+      end
+    endfunction
+
+    function void take_flit(logic [8:0] seq, flit_t flit);
+      bit new_pass;
+
+      // a sequence below the previous one starts a new replay pass
+      new_pass = rx_any && ((rx_last_seq - seq) & 9'h1FF) inside {[1:256]};
+      rx_any = 1;
+      rx_last_seq = seq;
+      if (seq != rx_expected || rx_space == 0 || (!nack_out && chance(reject_pm))) begin
+        if (nack_out && new_pass && seq != rx_expected)
+          nack_pending = 1;
+        flit_failed();
+        return;
+      end
+      nack_out = 0;
+      rx_expected = rx_expected + 1;
+      ack_owed = 1;
+      flits_taken++;
+      post(EV_FLIT, flit);
+      if (f_type(flit) == TYPE_HEAD) begin
+        rx_open = 1;
+        rx_open_seq = f_seq(flit);
+      end else if (f_tail(flit))
+        rx_open = 0;
+    endfunction
+
+    function void receive(link_word_t w);
+      bit bad;
+      if (word_idle(w))
+        return;
+      if (deaf_words > 0) begin
+        deaf_words--;
+        return;
+      end
+      if (w.valid && deaf_flits > 0) begin
+        deaf_flits--;
+        return;
+      end
+      if (state == LINK_RUNNING && chance(rx_drop_pm))
+        return;
+      bad = w.crc !== word_crc(w) || (w.valid && w.ack_valid && w.nack);
+      if (state == LINK_RUNNING && chance(rx_corrupt_pm))
+        bad = 1;
+      if (bad) begin
+        if (state == LINK_RUNNING)
+          bad_words_taken++;
+        if (w.valid && state == LINK_RUNNING)
+          flit_failed();
+        return;
+      end
+
+      // restart words
+      if (!w.valid && w.ack_valid && w.nack) begin
+        case (state)
+          LINK_RESTART:
+            if (configured)
+              state = LINK_ANSWER;
+          LINK_ANSWER:
+            if (w.ack_seq[0])
+              go_running();
+          default:
+            if (!w.ack_seq[0])
+              restart_from_request();
+            else
+              ack_force = 1;
+        endcase
+        return;
+      end
+      if (state == LINK_RESTART)
+        return;
+      if (state == LINK_ANSWER)
+        go_running();
+
+      if (w.nack)
+        take_nack(w.ack_seq);
+      else if (w.ack_valid)
+        take_ack(w.ack_seq);
+      if (w.valid)
+        take_flit(w.seq, w.flit);
+    endfunction
+
+    // next new flit from the queue, dropping the rest of a cut packet
+    function bit next_new(output flit_t f);
+      while (tx_discard && txq.size() > 0) begin
+        flit_t d;
+        d = txq.pop_front();
+        post(EV_DISCARD, d);
+        if (f_tail(d))
+          tx_discard = 0;
+      end
+      if (txq.size() == 0 || held.size() >= 256)
+        return 0;
+      f = txq.pop_front();
+      return 1;
+    endfunction
+
+    function link_word_t transmit();
+      link_word_t w;
+      bit send_ack;
+      bit send_nack;
+      flit_t f;
+      w = '0;
+
+      if (state == LINK_RESTART) begin
+        if (rogue_flits > 0) begin
+          w.valid = 1;
+          w.seq = 9'(8 - rogue_flits);
+          w.flit = make_head(TYPE_SINGLE, 0, HOME_NODE, 2, 0, 0, 0, 0);
+          rogue_flits--;
+        end else begin
+          w.ack_valid = 1;
+          w.nack = 1;
+        end
+        return seal(w);
+      end
+      if (state == LINK_ANSWER) begin
+        w.ack_valid = 1;
+        w.nack = 1;
+        w.ack_seq = 9'd1;
+        repeat_allowed++;
+        return seal(w);
+      end
+
+      // timeout replay
+      if (held.size() > 0) begin
+        timer++;
+        if (timer >= timeout_cycles) begin
+          timer = 0;
+          replay_index = 0;
+          own_timeouts++;
+          own_replays++;
+        end
+      end else
+        timer = 0;
+
+      send_nack = nack_pending;
+      send_ack = !send_nack && (ack_owed || ack_force) && !ack_hold;
+      if (!(ack_flitless && (send_ack || send_nack))) begin
+        if (replay_index >= 0) begin
+          w.valid = 1;
+          w.seq = held_base + 9'(replay_index);
+          w.flit = held[replay_index];
+          replay_index++;
+          if (replay_index >= held.size())
+            replay_index = -1;
+        end else if (next_new(f)) begin
+          w.valid = 1;
+          w.seq = tx_next;
+          w.flit = f;
+          held.push_back(f);
+          tx_next = tx_next + 1;
+          new_flits_sent++;
+          post(EV_SENT, f);
+          if (f_type(f) == TYPE_HEAD)
+            tx_open = 1;
+          else if (f_tail(f))
+            tx_open = 0;
+        end
+      end
+      if (send_nack) begin
+        nacks_sent++;
+        w.nack = 1;
+        w.ack_seq = rx_expected;
+        nack_pending = 0;
+      end else if (send_ack) begin
+        w.ack_valid = 1;
+        w.ack_seq = rx_expected - 9'd1;
+        ack_owed = 0;
+        ack_force = 0;
+        if (!w.valid)
+          flitless_acks_sent++;
+      end
+      return seal(w);
+    endfunction
+
+    // injected faults on the way to the block
+    function link_word_t damage(link_word_t w);
+      if (state != LINK_RUNNING)
+        return w;
+      if (word_idle(w)) begin
+        if (chance(malformed_pm)) begin
+          w.valid = 1;
+          w.ack_valid = 1;
+          w.nack = 1;
+          w.seq = 9'($urandom);
+          w.ack_seq = 9'($urandom);
+          w.flit = {$urandom, $urandom, $urandom, $urandom};
+          w = seal(w);
+          bad_words_sent++;
+        end
+        return w;
+      end
+      if (chance(tx_drop_pm))
+        return '0;
+      if (chance(tx_corrupt_pm)) begin
+        int bit_index;
+        bit_index = $urandom_range(143);
+        if (bit_index < 128)
+          w.flit[bit_index] = ~w.flit[bit_index];
+        else
+          w.crc[bit_index - 128] = ~w.crc[bit_index - 128];
+        bad_words_sent++;
+        return w;
+      end
+
+      // the block now knows what this word acknowledges
+      if (w.nack && !w.ack_valid) begin
+        nacks_delivered++;
+        mon_acked = w.ack_seq - 9'd1;
+      end else if (w.ack_valid && !w.nack)
+        mon_acked = w.ack_seq;
+      return w;
+    endfunction
+
+    // one core_clk edge: din is what the block drove before it
+    function link_word_t step(link_word_t din);
+      link_word_t dout;
+      bit rise;
+      rise = link_up && !was_up;
+      if (!link_up && was_up)
+        down_grace = 3;
+      else if (down_grace > 0)
+        down_grace--;
+      was_up = link_up;
+
+      if (config_wait > 0) begin
+        config_wait--;
+        if (config_wait == 0)
+          configured = 1;
+      end
+
+      monitor(din);
+      if (!link_up)
+        return '0;
+      if (rise && state == LINK_RUNNING) begin
+        if (held.size() > 0)
+          replay_index = 0;
+        ack_force = 1;
+        mon_rise = 1;
+        repeat_allowed++;
+      end
+      receive(din);
+      dout = transmit();
+      return damage(dout);
+    endfunction
+  endclass
+
+endpackage

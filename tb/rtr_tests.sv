@@ -1,0 +1,1595 @@
+// Test sequences
+`timescale 1ns/1ps
+package rtr_tests_pkg;
+  import rtr_tb_pkg::*;
+  import rtr_link_peer_pkg::*;
+  import rtr_ref_model_pkg::*;
+  import rtr_mesh_pkg::*;
+  import rtr_host_pkg::*;
+  import rtr_ahb_pkg::*;
+
+  localparam int LINK_LATENCY_LIMIT = 7;
+  localparam int LOCAL_LATENCY_LIMIT = 8;
+
+  class tb_tests;
+    ref_model sb;
+    mesh_model mesh;
+    host_model host;
+    link_peer peers[4];
+    ahb_master ahb;
+
+    // pins that the sequences drive, applied by the top
+    logic core_rst_n;
+    logic hresetn;
+    logic [3:0] link_up;
+    event pins;
+
+    // edges of the two clocks, after the bench has stepped
+    event core_tick;
+    event fabric_tick;
+
+    // outputs of the block as sampled at the last edge
+    logic dut_loc_in_ready;
+    logic dut_irq;
+
+    string test_name;
+    longint max_cycles;
+    bit track_phases;
+    int phase_seen[int];
+
+    function new(ref_model model, mesh_model mesh_handle, host_model host_handle, ahb_master master);
+      sb = model;
+      mesh = mesh_handle;
+      host = host_handle;
+      ahb = master;
+      for (int p = 0; p < 4; p++)
+        peers[p] = mesh.peers[p];
+      core_rst_n = 0;
+      hresetn = 0;
+      link_up = 4'hF;
+      dut_loc_in_ready = 0;
+      dut_irq = 0;
+      max_cycles = 60000;
+      track_phases = 0;
+      test_name = "smoke";
+    endfunction
+
+    function void set_core_reset(logic level);
+      core_rst_n = level;
+      -> pins;
+    endfunction
+
+    // take a link down and up again
+    function void set_link_down(int port, bit down);
+      link_up[port] = !down;
+    endfunction
+
+    function void set_fabric_reset(logic level);
+      hresetn = level;
+      -> pins;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // register access
+
+    task automatic wait_tag(int tag, int limit = 3000);
+      int n;
+      n = 0;
+      while (!ahb.done.exists(tag)) begin
+        @(fabric_tick);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("AHB access %0d does not complete", tag));
+          finish_run();
+        end
+      end
+    endtask
+
+    task automatic reg_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
+      int tag;
+      tag = ahb.queue_access(1, addr, data);
+      wait_tag(tag);
+      if (ahb.error[tag] != expect_error)
+        fail($sformatf("write of 0x%03h: %s response", addr, ahb.error[tag] ? "ERROR" : "OKAY"));
+    endtask
+
+    task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+      int tag;
+      tag = ahb.queue_access(0, addr, 32'h0);
+      wait_tag(tag);
+      data = ahb.rdata[tag];
+      if (ahb.error[tag] != expect_error)
+        fail($sformatf("read of 0x%03h: %s response", addr, ahb.error[tag] ? "ERROR" : "OKAY"));
+    endtask
+
+    task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] value;
+      reg_read(addr, value);
+      if ((value & mask) !== (expected & mask))
+        fail($sformatf("register 0x%03h reads %h, expected %h (mask %h)", addr, value, expected, mask));
+    endtask
+
+    // an access to a map hole, a misaligned address or a wrong size
+    task automatic reg_error(logic [11:0] addr, bit write, logic [2:0] size = 3'b010);
+      int tag;
+      tag = ahb.queue_access(write, addr, 32'hFFFF_FFFF, size);
+      wait_tag(tag);
+      if (!ahb.error[tag])
+        fail($sformatf("%s of 0x%03h size %0d: OKAY instead of ERROR", write ? "write" : "read", addr, size));
+      if (ahb.waits[tag] != 1)
+        fail($sformatf("%s of 0x%03h: ERROR response took %0d wait cycles", write ? "write" : "read", addr, ahb.waits[tag]));
+    endtask
+
+    task automatic command(logic [31:0] bits);
+      logic [31:0] status;
+      reg_write(REG_COMMAND, bits);
+      // a snapshot waits for the write, so the command has acted after it
+      reg_read(REG_STATUS, status);
+    endtask
+
+    task automatic clear_counters();
+      command(CMD_CLEAR_COUNTERS);
+      sb.clear_counts();
+      for (int p = 0; p < 4; p++) begin
+        peers[p].bad_words_sent = 0;
+        peers[p].nacks_seen = 0;
+        peers[p].nacks_delivered = 0;
+        peers[p].replay_episodes = 0;
+        peers[p].rise_episodes = 0;
+      end
+    endtask
+
+    function automatic logic [11:0] link_counter(int link, int which);
+      return 12'h040 + 12'(16 * link) + 12'(4 * which);
+    endfunction
+
+    task automatic check_counters(string when);
+      logic [31:0] v;
+      reg_read(REG_DROPS, v);
+      if (v !== 32'(sb.expect_drops))
+        fail($sformatf("%s: DROPS %0d, expected %0d", when, v, sb.expect_drops));
+      reg_read(REG_CUT_PACKETS, v);
+      if (v !== 32'(sb.expect_cuts))
+        fail($sformatf("%s: CUT_PACKETS %0d, expected %0d", when, v, sb.expect_cuts));
+      reg_read(REG_HOST_ERRORS, v);
+      if (v !== 32'(sb.expect_host_errors))
+        fail($sformatf("%s: HOST_ERRORS %0d, expected %0d", when, v, sb.expect_host_errors));
+      for (int p = 0; p < 4; p++) begin
+        reg_read(link_counter(p, 0), v);
+        if (v !== 32'(peers[p].bad_words_sent))
+          fail($sformatf("%s: CRC_ERRORS of link %s %0d, expected %0d", when, port_name(p), v, peers[p].bad_words_sent));
+        reg_read(link_counter(p, 1), v);
+        if (v !== 32'(peers[p].nacks_seen))
+          fail($sformatf("%s: NACKS of link %s %0d, %0d seen", when, port_name(p), v, peers[p].nacks_seen));
+        reg_read(link_counter(p, 2), v);
+        if (v < 32'(peers[p].replay_episodes) || v > 32'(peers[p].replay_episodes + peers[p].nacks_delivered))
+          fail($sformatf("%s: REPLAYS of link %s %0d, %0d replays seen and %0d nacks sent", when, port_name(p), v,
+                         peers[p].replay_episodes, peers[p].nacks_delivered));
+      end
+      note($sformatf("%s: counters checked (drops %0d, cuts %0d, host errors %0d)", when, sb.expect_drops,
+                     sb.expect_cuts, sb.expect_host_errors));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // run control
+
+    task automatic cycles(int n);
+      repeat (n) @(core_tick);
+    endtask
+
+    function automatic bit peers_running();
+      for (int p = 0; p < 4; p++)
+        if (!peers[p].running())
+          return 0;
+      return 1;
+    endfunction
+
+    // both resets from the start, then release; fabric_lead_ns puts hresetn first
+    task automatic power_up(real fabric_lead_ns = 0.0);
+      set_core_reset(0);
+      set_fabric_reset(0);
+      cycles(24);
+      @(fabric_tick);
+      #0.3;
+      set_fabric_reset(1);
+      if (fabric_lead_ns > 0.0)
+        #(fabric_lead_ns);
+      else
+        cycles(3);
+      @(core_tick);
+      #0.2;
+      set_core_reset(1);
+      cycles(4);
+    endtask
+
+    task automatic wait_running(string what = "link restart");
+      int n;
+      logic [31:0] status;
+      n = 0;
+      while (!peers_running()) begin
+        cycles(1);
+        n++;
+        if (n > 3000) begin
+          fail($sformatf("%s: links not running after %0d cycles", what, n));
+          finish_run();
+        end
+      end
+      cycles(8);
+      reg_read(REG_STATUS, status);
+      if (status[11:8] !== 4'hF || status[16] !== 1'b1 || status[0] !== 1'b0)
+        fail($sformatf("%s: STATUS %h after the links restarted", what, status));
+    endtask
+
+    task automatic configure(logic [31:0] timeout_value = 32'h200);
+      reg_write(REG_NODE, NODE_VALUE);
+      reg_write(REG_TIMEOUT, timeout_value);
+      reg_write(REG_CTRL, 32'h1);
+      wait_running("configuration");
+      host.judge = 1;
+    endtask
+
+    function automatic void stop_traffic();
+      mesh.flows.delete();
+      mesh.flush_unsent();
+      host.enabled = 0;
+    endfunction
+
+    // wait until every packet has arrived and the block reports DRAINED
+    task automatic drain(string what, int limit = 8000, bit host_may_wait = 0);
+      int n;
+      logic [31:0] status;
+      n = 0;
+      mesh.ack_by_packet = 1;
+      forever begin
+        cycles(16);
+        n += 16;
+        if (mesh.idle() && (host_may_wait || !host.busy()) && sb.outputs_idle() && sb.missing(0) == 0)
+          break;
+        if (n > limit) begin
+          fail($sformatf("%s: traffic did not drain in %0d cycles (mesh idle %0d, host busy %0d, outputs idle %0d)",
+                         what, limit, mesh.idle(), host.busy(), sb.outputs_idle()));
+          for (int p = 0; p < 4; p++)
+            note($sformatf("link %s: state %0d, %0d queued, %0d held, open packet %0d", port_name(p), peers[p].state,
+                           peers[p].queued(), peers[p].held_count(), peers[p].tx_open));
+          for (int p = 0; p < 5; p++)
+            if (sb.open_packet[p] != null)
+              note($sformatf("output %s holds packet %0d open after %0d flits", port_name(p), sb.open_packet[p].id,
+                             sb.open_packet[p].seen));
+          void'(sb.missing(1));
+          finish_run();
+        end
+      end
+
+      // owed release acknowledgements go out within 64 cycles
+      cycles(100);
+      n = 0;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (status[1] === 1'b1)
+          break;
+        cycles(32);
+        n++;
+        if (n > 40) begin
+          fail($sformatf("%s: DRAINED stays low, STATUS %h", what, status));
+          break;
+        end
+      end
+    endtask
+
+    function automatic void finish_run();
+      int missing;
+      missing = sb.missing(1);
+      note($sformatf("run %s: %0d cycles, %0d packets, %0d missing, %0d errors", test_name, cycle, sb.next_id - 1,
+                     missing, errors));
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+        $error("test %s failed", test_name);
+      end
+      $finish;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // traffic
+
+    function automatic bit plausible_transit(int port, int src, int dest);
+      int sx;
+      int sy;
+      int dx;
+      int dy;
+      sx = node_x(src);
+      sy = node_y(src);
+      dx = node_x(dest);
+      dy = node_y(dest);
+      if (dest == HOME_NODE || src == HOME_NODE || src == dest)
+        return 0;
+      case (port)
+        PORT_W: return sx < HOME_X && (dx > HOME_X || (dx == HOME_X && dy != HOME_Y));
+        PORT_E: return sx > HOME_X && (dx < HOME_X || (dx == HOME_X && dy != HOME_Y));
+        PORT_N: return sx <= HOME_X && sy > HOME_Y && dy <= HOME_Y && dx >= HOME_X;
+        default: return sx <= HOME_X && sy < HOME_Y && dy >= HOME_Y && dx >= HOME_X;
+      endcase
+    endfunction
+
+    function automatic flow_cfg add_transit(int port, int start_pm, int min_length = 1, int max_length = 4);
+      flow_cfg f;
+      bit is_source[32];
+      bit is_dest[32];
+      f = new(port, 0, min_length, max_length, start_pm);
+      for (int n = 0; n < 32; n++) begin
+        is_source[n] = 0;
+        is_dest[n] = 0;
+      end
+
+      // the conditions on source and destination are independent, so every pair is legal
+      for (int s = 0; s < 32; s++)
+        for (int d = 0; d < 32; d++)
+          if (plausible_transit(port, s, d)) begin
+            is_source[s] = 1;
+            is_dest[d] = 1;
+          end
+      for (int n = 0; n < 32; n++) begin
+        if (is_source[n])
+          f.sources.push_back(n);
+        if (is_dest[n])
+          f.dests.push_back(n);
+      end
+      mesh.flows.push_back(f);
+      return f;
+    endfunction
+
+    function automatic flow_cfg add_home(int port, int start_pm, int min_length = 1, int max_length = 4);
+      flow_cfg f;
+      logic [3:0] m;
+      f = new(port, 1, min_length, max_length, start_pm);
+      for (int s = 0; s < 32; s++) begin
+        m = mesh.home_ports(s);
+        if (s != HOME_NODE && m[port])
+          f.sources.push_back(s);
+      end
+      mesh.flows.push_back(f);
+      return f;
+    endfunction
+
+    function automatic flow_cfg add_flow(int port, bit to_home, int sources[$], int dests[$], int start_pm,
+                                         int min_length = 4, int max_length = 4);
+      flow_cfg f;
+      f = new(port, to_home, min_length, max_length, start_pm);
+      f.sources = sources;
+      f.dests = dests;
+      mesh.flows.push_back(f);
+      return f;
+    endfunction
+
+    function automatic void host_traffic(int start_pm, int min_length = 1, int max_length = 4);
+      host.dests.delete();
+      for (int d = 0; d < 32; d++)
+        if (d != HOME_NODE)
+          host.dests.push_back(d);
+      host.round_robin = 0;
+      host.start_pm = start_pm;
+      host.min_length = min_length;
+      host.max_length = max_length;
+      host.enabled = 1;
+    endfunction
+
+    // a moderate load on every input
+    function automatic void mixed_traffic(int start_pm);
+      for (int p = 0; p < 4; p++) begin
+        void'(add_home(p, start_pm));
+        void'(add_transit(p, start_pm));
+      end
+      host_traffic(start_pm * 2);
+    endfunction
+
+    // one packet from a remote source to this node, stamped now
+    function automatic tb_packet home_now(int port, int src, int length);
+      tb_packet p;
+      p = mesh.stamp_home(src, length);
+      void'(mesh.source_unsent[src].pop_back());
+      mesh.send(port, p);
+      return p;
+    endfunction
+
+    function automatic tb_packet transit_now(int port, int src, int dest, int length);
+      tb_packet p;
+      p = mesh.transit(port, src, dest, length, 0);
+      mesh.send(port, p);
+      return p;
+    endfunction
+
+    task automatic wait_done(tb_packet p, string what, int limit = 3000);
+      int n;
+      n = 0;
+      while (!p.done) begin
+        cycles(1);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("%s: packet %0d not delivered", what, p.id));
+          finish_run();
+        end
+      end
+    endtask
+
+    task automatic wait_window(int src);
+      int n;
+      n = 0;
+      while (!(mesh.window_open(src) && mesh.source_next[src] == mesh.source_acked[src])) begin
+        cycles(1);
+        n++;
+        if (n > 2000) begin
+          fail($sformatf("node %0d never got its packets released", src));
+          finish_run();
+        end
+      end
+    endtask
+
+    // counts of data flits at the ten port sides
+    function automatic void start_count();
+      for (int p = 0; p < 5; p++) begin
+        sb.count_in[p] = 0;
+        sb.count_out[p] = 0;
+      end
+      sb.ack_packets_in_window = 0;
+      sb.counting = 1;
+    endfunction
+
+    function automatic real rate_of(longint count, int window);
+      return real'(count) / real'(window);
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // tests
+
+    task automatic test_smoke();
+      tb_packet p;
+      int dests[$];
+      max_cycles = 12000;
+      power_up();
+      configure();
+      reg_expect(REG_ID, ID_VALUE);
+
+      // one packet on each path
+      for (int port = 0; port < 4; port++) begin
+        int srcs[$];
+        for (int s = 0; s < 32; s++)
+          for (int d = 0; d < 32; d++)
+            if (plausible_transit(port, s, d) && $urandom_range(99) < 3)
+              void'(transit_now(port, s, d, $urandom_range(4, 1)));
+        for (int s = 0; s < 32; s++) begin
+          logic [3:0] m;
+          m = mesh.home_ports(s);
+          if (s != HOME_NODE && m[port])
+            srcs.push_back(s);
+        end
+        srcs.shuffle();
+        for (int i = 0; i < 2; i++)
+          void'(home_now(port, srcs[i], i + 1 + port % 3));
+      end
+      dests = '{27, 13, 3, 9, 0, 31, 4, 24};
+      foreach (dests[i])
+        host.add(host.make_packet(dests[i], (i % 4) + 1));
+      cycles(400);
+
+      // host errors: own node, own position, a lone tail, six flits, a head inside a packet
+      host.add(host.make_packet(HOME_NODE, 3));
+      begin
+        tb_packet own_position;
+        own_position = host.make_packet(5, 2);
+        own_position.flits[0][111:109] = 3'(HOME_X);
+        own_position.flits[0][108:106] = 3'(HOME_Y);
+        host.add(own_position);
+      end
+      host.add(host.make_stray(TYPE_TAIL));
+      host.add(host.make_packet(13, 6));
+      host.add(host.make_packet(13, 2));
+      host.add(host.make_packet(27, 3, TYPE_HEAD, TYPE_BODY));
+      host.add(host.make_packet(27, 2));
+      cycles(300);
+
+      // a short mixed load; owed acknowledgements may queue behind host packets here
+      sb.ack_timing = 1;
+      sb.ack_slack = 300;
+      mixed_traffic(200);
+      cycles(1500);
+      stop_traffic();
+      drain("smoke");
+      check_counters("smoke");
+    endtask
+
+    task automatic test_latency();
+      int link_worst;
+      int local_worst;
+      int paths[$];
+      max_cycles = 8000;
+      power_up();
+      configure();
+      host.ready_pm = 1000;
+      link_worst = 0;
+      local_worst = 0;
+
+      // link in to link out: port, source, destination
+      paths = '{PORT_W, 8, 13,  PORT_E, 14, 9,  PORT_N, 27, 3,  PORT_S, 3, 27,
+               PORT_W, 16, 19, PORT_S, 2, 12,  PORT_E, 12, 8,  PORT_N, 25, 12};
+      for (int i = 0; i < paths.size(); i += 3)
+        for (int length = 1; length <= 4; length += 3) begin
+          tb_packet p;
+          int latency;
+          p = transit_now(paths[i], paths[i + 1], paths[i + 2], length);
+          wait_done(p, "latency");
+          latency = int'(p.first_exit_cycle - p.first_sent_cycle) - 1;
+          note($sformatf("latency %s to %s: %0d cycles", port_name(paths[i]), port_name(p.exit_port), latency));
+          if (latency > link_worst)
+            link_worst = latency;
+          cycles(40);
+        end
+
+      // link in to local out, in order
+      paths = '{PORT_W, 9,  PORT_E, 13,  PORT_N, 27,  PORT_S, 3,  PORT_W, 17,  PORT_N, 26};
+      for (int i = 0; i < paths.size(); i += 2)
+        for (int length = 1; length <= 4; length += 3) begin
+          tb_packet p;
+          int latency;
+          wait_window(paths[i + 1]);
+          p = home_now(paths[i], paths[i + 1], length);
+          wait_done(p, "latency");
+          latency = int'(p.first_exit_cycle - p.first_sent_cycle) - 1;
+          note($sformatf("latency %s to local: %0d cycles", port_name(paths[i]), latency));
+          if (latency > local_worst)
+            local_worst = latency;
+          cycles(40);
+        end
+      $display("FIGURE link_latency_cycles %0d", link_worst);
+      $display("FIGURE local_latency_cycles %0d", local_worst);
+      if (link_worst > LINK_LATENCY_LIMIT)
+        fail($sformatf("link latency %0d above the limit of %0d", link_worst, LINK_LATENCY_LIMIT));
+      if (local_worst > LOCAL_LATENCY_LIMIT)
+        fail($sformatf("local latency %0d above the limit of %0d", local_worst, LOCAL_LATENCY_LIMIT));
+      drain("latency");
+      check_counters("latency");
+    endtask
+
+    // sources and destinations of the permutation at (3,1)
+    function automatic void permutation();
+      int west[$];
+      int east[$];
+      int north[$];
+      int south[$];
+      west = '{0, 1, 2, 8, 9, 10, 16, 17};
+      east = '{4, 5, 6, 7, 12, 13, 14, 15, 20, 21, 22, 23, 28, 29, 30, 31};
+      north = '{16, 17, 18, 19, 24, 25, 26, 27};
+      south = '{0, 1, 2, 3};
+      void'(add_flow(PORT_W, 1, west, '{HOME_NODE}, 1000));
+      void'(add_flow(PORT_E, 0, east, '{19, 27}, 1000));
+      void'(add_flow(PORT_N, 0, north, '{3}, 1000));
+      void'(add_flow(PORT_S, 0, south, '{12, 13, 14, 15}, 1000));
+      host.dests = west;
+      host.round_robin = 1;
+      host.min_length = 4;
+      host.max_length = 4;
+      host.start_pm = 1000;
+      host.gap_pm = 0;
+      host.ready_pm = 1000;
+      host.enabled = 1;
+    endfunction
+
+    task automatic test_workload();
+      int window;
+      real rate;
+      real lowest;
+      real start_ns;
+      max_cycles = 14000;
+      power_up();
+      configure();
+      sb.ack_timing = 1;
+      mesh.ack_by_packet = 0;
+      permutation();
+      cycles(1500);
+
+      window = 6000;
+      start_ns = $realtime;
+      start_count();
+      cycles(window);
+      sb.counting = 0;
+      $display("FIGURE workload_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      lowest = 2.0;
+      for (int p = 0; p < 5; p++) begin
+        rate = rate_of(sb.count_in[p], window);
+        note($sformatf("port %s in: %0.4f flits per cycle", port_name(p), rate));
+        if (rate < lowest)
+          lowest = rate;
+        rate = rate_of(sb.count_out[p], window);
+        note($sformatf("port %s out: %0.4f flits per cycle", port_name(p), rate));
+        if (rate < lowest)
+          lowest = rate;
+      end
+      $display("FIGURE port_flits_per_cycle %0.4f", lowest);
+      $display("FIGURE loc_in_flits_per_cycle %0.4f", rate_of(sb.count_in[PORT_L], window));
+      $display("FIGURE ack_packets %0d", sb.ack_packets_in_window);
+      if (lowest < 0.995)
+        fail($sformatf("sustained rate %0.4f flits per cycle, below one flit per cycle per port", lowest));
+      stop_traffic();
+      drain("workload");
+      check_counters("workload");
+    endtask
+
+    task automatic test_idle();
+      int words_before[4];
+      int taken;
+      real start_ns;
+      max_cycles = 12000;
+      power_up();
+      configure();
+      mixed_traffic(300);
+      cycles(1000);
+      stop_traffic();
+      drain("idle");
+
+      for (int p = 0; p < 4; p++)
+        words_before[p] = peers[p].other_words_seen + peers[p].restart_requests_seen + peers[p].restart_answers_seen;
+      taken = host.flits_taken;
+      start_ns = $realtime;
+      $display("FIGURE idle_start_ns %0.1f", start_ns);
+      cycles(5000);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      for (int p = 0; p < 4; p++)
+        if (peers[p].other_words_seen + peers[p].restart_requests_seen + peers[p].restart_answers_seen != words_before[p])
+          fail($sformatf("link %s sent words while idle", port_name(p)));
+      if (host.flits_taken != taken)
+        fail("the local output delivered flits while idle");
+      reg_expect(REG_STATUS, 32'h0001_0FF2, 32'h0001_0FF3);
+      check_counters("idle");
+    endtask
+
+    task automatic test_retry();
+      tb_packet p;
+      logic [31:0] v;
+      longint sent_at;
+      int taken;
+      int timeouts_w;
+      max_cycles = 30000;
+      power_up();
+      configure();
+
+      // errors in both directions on every link
+      note("retry: injected errors");
+      for (int l = 0; l < 4; l++) begin
+        peers[l].tx_corrupt_pm = 15;
+        peers[l].tx_drop_pm = 8;
+        peers[l].malformed_pm = 4;
+        peers[l].rx_corrupt_pm = 15;
+        peers[l].rx_drop_pm = 8;
+      end
+      mixed_traffic(250);
+      cycles(3000);
+      stop_traffic();
+      for (int l = 0; l < 4; l++)
+        peers[l].clear_knobs();
+      drain("retry errors");
+      check_counters("retry errors");
+      reg_expect(REG_EVENTS, 32'h1, 32'h1);
+      clear_counters();
+      command(CMD_CLEAR_EVENTS);
+
+      // timeout replay, and a timeout value under 16
+      note("retry: timeout replay");
+      foreach (peers[l])
+        peers[l].timeout_cycles = 1000;
+      for (int k = 0; k < 2; k++) begin
+        int timeout_value;
+        int gap;
+        int replays;
+        timeout_value = k == 0 ? 100 : 5;
+        reg_write(REG_TIMEOUT, 32'(timeout_value));
+        cycles(20);
+        peers[PORT_E].deaf_flits = 1;
+        replays = peers[PORT_E].replay_episodes;
+        p = transit_now(PORT_W, 8, 13, 1);
+        while (peers[PORT_E].deaf_flits > 0)
+          cycles(1);
+        sent_at = cycle;
+        while (peers[PORT_E].replay_episodes == replays && cycle - sent_at < 400)
+          cycles(1);
+        gap = int'(cycle - sent_at);
+        note($sformatf("retry: TIMEOUT %0d replays after %0d cycles", timeout_value, gap));
+        if (timeout_value < 16)
+          timeout_value = 16;
+        if (gap < timeout_value - 3 || gap > timeout_value + 12)
+          fail($sformatf("replay %0d cycles after the flit with TIMEOUT %0d", gap, timeout_value));
+        wait_done(p, "timeout replay");
+        cycles(50);
+      end
+      reg_write(REG_TIMEOUT, 32'h200);
+      reg_expect(REG_EVENTS, 32'h4, 32'h4);
+      check_counters("timeout replay");
+      clear_counters();
+      command(CMD_CLEAR_EVENTS);
+
+      // one-way stream acknowledged only in flitless words
+      note("retry: one-way stream");
+      peers[PORT_E].ack_flitless = 1;
+      timeouts_w = peers[PORT_W].own_timeouts;
+      for (int i = 0; i < 250; i++)
+        void'(transit_now(PORT_W, (i % 3) + 8 * (i % 4 == 3 ? 2 : 0), 12 + (i % 4), 4));
+      taken = peers[PORT_E].flits_taken;
+      drain("one-way stream");
+      if (peers[PORT_E].flits_taken - taken != 1000)
+        fail($sformatf("one-way stream: %0d flits arrived", peers[PORT_E].flits_taken - taken));
+      if (peers[PORT_E].replay_episodes != 0 || peers[PORT_E].rise_episodes != 0)
+        fail("one-way stream: the block replayed");
+      if (peers[PORT_W].own_timeouts != timeouts_w)
+        fail("one-way stream: the west peer timed out waiting for acknowledgements");
+      if (peers[PORT_E].flitless_acks_sent == 0)
+        fail("one-way stream: no flitless acknowledgement was sent");
+      reg_read(link_counter(PORT_E, 2), v);
+      if (v != 0)
+        fail($sformatf("one-way stream: REPLAYS of link e is %0d", v));
+      reg_expect(REG_EVENTS, 32'h0, 32'h4);
+      reg_expect(REG_STATUS, 32'h2, 32'h2);
+      peers[PORT_E].ack_flitless = 0;
+
+      // packets on both channels of the south input with one channel full
+      note("retry: one channel full");
+      for (int n = 0; n < 8; n++)
+        wait_window(n);
+      host.ready_pm = 0;
+      for (int i = 0; i < 24; i++) begin
+        void'(home_now(PORT_S, i % 8, 4));
+        void'(transit_now(PORT_S, i % 4, 12 + (i % 4), 4));
+      end
+      cycles(600);
+      host.ready_pm = 1000;
+      drain("one channel full");
+      reg_read(link_counter(PORT_S, 1), v);
+      if (v == 0)
+        fail("one channel full: the south link sent no nack, the case did not happen");
+      check_counters("one channel full");
+
+      // two packets behind each other on one link for an output that is paused
+      note("retry: two packets for a blocked output");
+      set_link_down(PORT_N, 1);
+      for (int i = 0; i < 6; i++)
+        void'(transit_now(PORT_S, i % 4, i % 2 ? 27 : 19, 4));
+      cycles(400);
+      set_link_down(PORT_N, 0);
+      drain("blocked output");
+      reg_read(link_counter(PORT_S, 1), v);
+      if (v == 0)
+        fail("blocked output: the south link sent no nack, the case did not happen");
+      check_counters("blocked output");
+
+      // the block stops at 256 unacknowledged flits
+      note("retry: 256 unacknowledged");
+      peers[PORT_N].ack_hold = 1;
+      taken = peers[PORT_N].flits_taken;
+      for (int i = 0; i < 75; i++)
+        void'(transit_now(PORT_S, i % 4, 19 + 8 * (i % 2), 4));
+      cycles(380);
+      if (peers[PORT_N].flits_taken - taken != 256)
+        fail($sformatf("256 unacknowledged: the block sent %0d flits without acknowledgement",
+                       peers[PORT_N].flits_taken - taken));
+      peers[PORT_N].ack_hold = 0;
+      drain("256 unacknowledged");
+      foreach (peers[l])
+        peers[l].timeout_cycles = 300;
+      check_counters("retry");
+    endtask
+
+    task automatic test_reorder();
+      tb_packet batch[4];
+      max_cycles = 26000;
+      power_up();
+      configure();
+      sb.ack_timing = 1;
+      host.ready_pm = 700;
+      host.stall_max = 3;
+
+      // stored packets released while another source's packets are written
+      note("reorder: bank conflicts");
+      for (int round = 0; round < 12; round++) begin
+        int src_a;
+        int src_b;
+        src_a = (round % 2) ? 17 : 16;
+        src_b = (round % 2) ? 26 : 25;
+        wait_window(src_a);
+        wait_window(src_b);
+        for (int i = 0; i < 4; i++) begin
+          batch[i] = mesh.stamp_home(src_a, 4);
+          void'(mesh.source_unsent[src_a].pop_back());
+        end
+        mesh.send(PORT_W, batch[1]);
+        mesh.send(PORT_N, batch[3]);
+        mesh.send(PORT_W, batch[2]);
+        cycles(12 + round);
+        for (int i = 0; i < 4; i++) begin
+          tb_packet q;
+          q = mesh.stamp_home(src_b, 1 + (i + round) % 4);
+          void'(mesh.source_unsent[src_b].pop_back());
+          mesh.send(i % 2 ? PORT_W : PORT_N, q);
+        end
+        mesh.send(PORT_N, batch[0]);
+        void'(home_now(PORT_S, 2, 4));
+        void'(home_now(PORT_E, 13, 3));
+        cycles(60);
+      end
+
+      // a packet for a slot that is taken is dropped
+      wait_window(18);
+      for (int i = 0; i < 4; i++) begin
+        batch[i] = mesh.stamp_home(18, 2);
+        void'(mesh.source_unsent[18].pop_back());
+      end
+      mesh.send(PORT_N, batch[2]);
+      cycles(30);
+      begin
+        tb_packet copy;
+        copy = mesh.build(PORT_N, 18, HOME_NODE, batch[2].seq, 2, 0, 0, 0);
+        copy.expect_drop = 1;
+        mesh.send(PORT_N, copy);
+      end
+      cycles(30);
+      mesh.send(PORT_N, batch[1]);
+      mesh.send(PORT_N, batch[3]);
+      mesh.send(PORT_N, batch[0]);
+      drain("bank conflicts");
+      check_counters("bank conflicts");
+      clear_counters();
+
+      // long mixed run, paced so that no buffer on the way has to nack
+      note("reorder: mixed in-order and out-of-order ejection");
+      for (int l = 0; l < 4; l++) begin
+        flow_cfg f;
+        f = add_home(l, 1000);
+        f.out_of_order_pm = 500;
+      end
+      mesh.local_limit = 4;
+      mesh.local_serial = 1;
+      host.ready_pm = 850;
+      host.stall_max = 3;
+      cycles(10000);
+      stop_traffic();
+      drain("mixed ejection");
+      mesh.local_limit = 0;
+      mesh.local_serial = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (peers[l].nacks_seen != 0)
+          fail($sformatf("mixed ejection: link %s sent %0d nacks", port_name(l), peers[l].nacks_seen));
+      end
+      note($sformatf("reorder: %0d flits ejected, %0d packets sent ahead of an earlier one", host.flits_taken,
+                     mesh.out_of_order_sends));
+      check_counters("reorder");
+    endtask
+
+    task automatic test_credits();
+      tb_packet p;
+      int trickle[$];
+      int window;
+      longint release_at;
+      longint ack_at;
+      tb_packet five[$];
+      max_cycles = 14000;
+      power_up();
+      configure();
+
+      // four single-flit packets ten cycles apart through every output
+      note("credits: trickle");
+      trickle = '{PORT_S, 2, 27,  PORT_W, 8, 13,  PORT_N, 26, 3,  PORT_E, 14, 9,  PORT_W, 9, HOME_NODE,
+                  PORT_N, 27, 12,  PORT_S, 1, 12};
+      for (int i = 0; i < trickle.size(); i += 3) begin
+        for (int k = 0; k < 4; k++) begin
+          if (trickle[i + 2] == HOME_NODE)
+            void'(home_now(trickle[i], trickle[i + 1], 1));
+          else
+            void'(transit_now(trickle[i], trickle[i + 1], trickle[i + 2], 1));
+          cycles(10);
+        end
+        cycles(40);
+      end
+      trickle = '{27, 13, 3, 9};
+      foreach (trickle[i]) begin
+        for (int k = 0; k < 4; k++) begin
+          host.add(host.make_packet(trickle[i], 1));
+          cycles(10);
+        end
+        cycles(40);
+      end
+      drain("trickle");
+
+      // full rate through every output afterwards
+      note("credits: full rate after the trickle");
+      for (int round = 0; round < 2; round++) begin
+        if (round == 0)
+          permutation();
+        else begin
+          void'(add_flow(PORT_W, 0, '{0, 1, 2, 8, 9, 10, 16, 17}, '{12, 13, 14, 15}, 1000));
+          void'(add_flow(PORT_E, 0, '{4, 5, 6, 7, 12, 13, 14, 15}, '{8, 9, 10}, 1000));
+          void'(add_flow(PORT_N, 0, '{16, 17, 18, 19, 24, 25, 26, 27}, '{3}, 1000));
+          void'(add_flow(PORT_S, 0, '{0, 1, 2, 3}, '{19, 27}, 1000));
+        end
+        mesh.ack_by_packet = 0;
+        cycles(400);
+        window = 500;
+        start_count();
+        cycles(window);
+        sb.counting = 0;
+        for (int port = 0; port < 5; port++) begin
+          bit used_in;
+          bit used_out;
+          used_in = round == 0 || port != PORT_L;
+          used_out = round == 0 || port != PORT_L;
+          if (used_in && rate_of(sb.count_in[port], window) < 0.97)
+            fail($sformatf("credits: input %s carries %0.3f flits per cycle", port_name(port), rate_of(sb.count_in[port], window)));
+          if (used_out && rate_of(sb.count_out[port], window) < 0.97)
+            fail($sformatf("credits: output %s carries %0.3f flits per cycle", port_name(port), rate_of(sb.count_out[port], window)));
+        end
+        stop_traffic();
+        drain("full rate");
+      end
+
+      // one packet with no reverse traffic gets an acknowledgement packet
+      note("credits: acknowledgement packet");
+      wait_window(9);
+      p = home_now(PORT_W, 9, 2);
+      wait_done(p, "acknowledgement packet");
+      release_at = p.done_cycle;
+      while (sb.last_ack_packet_cycle[9] < release_at && cycle - release_at < 200)
+        cycles(1);
+      ack_at = sb.last_ack_packet_cycle[9];
+      note($sformatf("credits: acknowledgement packet %0d cycles after the release", ack_at - release_at));
+      if (ack_at < release_at || ack_at - release_at < 62 || ack_at - release_at > 80)
+        fail($sformatf("acknowledgement packet %0d cycles after the release", ack_at - release_at));
+
+      // the window fills and a fifth packet is admitted
+      for (int i = 0; i < 4; i++)
+        five.push_back(home_now(PORT_W, 9, 1 + i));
+      wait_window(9);
+      five.push_back(home_now(PORT_W, 9, 3));
+      foreach (five[i])
+        wait_done(five[i], "fifth packet");
+
+      // the host's fifth packet to one node waits for the acknowledgement
+      mesh.ack_delay = 100;
+      for (int i = 0; i < 6; i++)
+        host.add(host.make_packet(9, 2));
+      drain("host window");
+      mesh.ack_delay = 24;
+      check_counters("credits");
+    endtask
+
+    task automatic test_core_reset();
+      int tag;
+      int requests[4];
+      int others[4];
+      tb_packet stale[$];
+      int stale_sources[3] = '{8, 12, 2};
+      tb_packet cut_packet;
+      tb_packet host_packet;
+      max_cycles = 26000;
+      power_up();
+      configure();
+
+      // traffic everywhere, then link n goes idle
+      note("core reset: traffic");
+      mixed_traffic(250);
+      cycles(700);
+      stop_traffic();
+      void'(add_flow(PORT_W, 1, '{8, 16}, '{HOME_NODE}, 350, 1, 4));
+      void'(add_flow(PORT_E, 1, '{12, 4}, '{HOME_NODE}, 350, 1, 4));
+      void'(add_flow(PORT_S, 1, '{2, 5}, '{HOME_NODE}, 350, 1, 4));
+      void'(add_flow(PORT_W, 0, '{0, 1, 8, 9}, '{12, 13, 4, 5}, 300, 1, 4));
+      void'(add_flow(PORT_E, 0, '{12, 13, 4, 5}, '{0, 1, 8, 9}, 300, 1, 4));
+      void'(add_flow(PORT_S, 0, '{0, 1, 2}, '{12, 13}, 300, 1, 4));
+      host.dests = '{0, 1, 8, 9, 12, 13, 4, 5, 3, 2};
+      host.round_robin = 0;
+      cycles(1200);
+
+      // the host stops before the tail of a packet
+      host.enabled = 0;
+      while (host.busy())
+        cycles(1);
+      host.hold_last = 1;
+      host_packet = host.make_packet(13, 4);
+      host.add(host_packet);
+      while (!host.holding)
+        cycles(1);
+      cycles($urandom_range(3));
+
+      // packets stamped before the reset that reach the block after it
+      stale.delete();
+      foreach (stale_sources[i]) begin
+        tb_packet p;
+        if (mesh.source_next[stale_sources[i]] < 8)
+          fail($sformatf("bench: node %0d sent too few packets before the reset", stale_sources[i]));
+        p = mesh.stamp_home(stale_sources[i], 2);
+        void'(mesh.source_unsent[stale_sources[i]].pop_back());
+        stale.push_back(p);
+      end
+
+      // core reset in mid-traffic
+      note("core reset: asserted");
+      #0.31;
+      set_core_reset(0);
+      host.judge = 0;
+      cycles(6);
+      sb.core_reset();
+      sb.inject_stopped = 1;
+      mesh.inject_stop = 1;
+
+      // the register block answers at once once it has seen the core reset
+      cycles(14);
+      tag = ahb.queue_access(1, REG_CTRL, 32'h2);
+      wait_tag(tag, 4);
+      tag = ahb.queue_access(0, REG_STATUS, 32'h0);
+      wait_tag(tag, 4);
+      if (ahb.rdata[tag][0] !== 1'b1)
+        fail($sformatf("STATUS during core reset reads %h", ahb.rdata[tag]));
+      cycles(20);
+
+      // release, with accesses in the first cycle after it
+      @(core_tick);
+      #0.2;
+      set_core_reset(1);
+      host.hold_last = 0;
+      tag = ahb.queue_access(0, REG_STATUS, 32'h0);
+      wait_tag(tag);
+      cycles(3);
+      host.judge = 1;
+      for (int l = 0; l < 4; l++) begin
+        requests[l] = peers[l].restart_requests_seen;
+        others[l] = peers[l].other_words_seen + peers[l].restart_answers_seen;
+      end
+
+      // no configuration yet: no host flit taken, only restart requests
+      for (int n = 0; n < 300; n++) begin
+        cycles(1);
+        if (dut_loc_in_ready === 1'b1)
+          fail("loc_in_ready high before CONFIG_VALID");
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (peers[l].restart_requests_seen == requests[l])
+          fail($sformatf("link %s sends no restart requests before CONFIG_VALID", port_name(l)));
+        if (peers[l].state == LINK_RUNNING)
+          fail($sformatf("link %s running before CONFIG_VALID", port_name(l)));
+        if (peers[l].other_words_seen + peers[l].restart_answers_seen != others[l])
+          fail($sformatf("link %s sends more than restart requests before CONFIG_VALID", port_name(l)));
+      end
+      reg_expect(REG_STATUS, 32'h0002_0000, 32'h0003_0F01);
+
+      // recovery: configure with INJECT_STOP, drain, clear, resume
+      note("core reset: recovery");
+      reg_write(REG_CTRL, 32'h3);
+      wait_running("core reset");
+      mesh.send(PORT_W, stale[0]);
+      mesh.send(PORT_E, stale[1]);
+      mesh.send(PORT_S, stale[2]);
+      reg_expect(REG_STATUS, 32'h0003_0000, 32'h0003_0000);
+      // the rest of the host's cut packet may wait at loc_in while INJECT_STOP is set
+      drain("core reset", 8000, 1);
+      reg_expect(REG_DROPS, 32'(sb.expect_drops));
+      reg_expect(REG_CUT_PACKETS, 32'h0);
+      note($sformatf("core reset: %0d stale packets dropped", sb.expect_drops));
+      if (sb.expect_drops < 3)
+        fail("core reset: the stale packets were not sent after the restart");
+      command(CMD_CLEAR_ALL);
+      sb.clear_all();
+      mesh.forget_home();
+      reg_write(REG_CTRL, 32'h1);
+      command(32'h0);
+      sb.inject_stopped = 0;
+      while (host.busy())
+        cycles(1);
+      cycles(20);
+      reg_expect(REG_HOST_ERRORS, 32'h1);
+      clear_counters();
+      mesh.inject_stop = 0;
+      mixed_traffic(250);
+      cycles(1200);
+      stop_traffic();
+      drain("after core reset");
+      check_counters("after core reset");
+
+      // a neighbour resets with a packet open in each direction
+      note("core reset: neighbour reset");
+      cut_packet = mesh.stamp_home(12, 4);
+      void'(mesh.source_unsent[12].pop_back());
+      cut_packet.in_port = PORT_E;
+      peers[PORT_E].push_flit(cut_packet.flits[0]);
+      peers[PORT_E].push_flit(cut_packet.flits[1]);
+      host.hold_index = 2;
+      host_packet = host.make_packet(12, 4);
+      host.add(host_packet);
+      while (!(host.holding && peers[PORT_E].held_count() == 0 && peers[PORT_E].rx_open))
+        cycles(1);
+      cycles(10);
+      peers[PORT_E].own_reset(40);
+      mesh.node_reset(12);
+      cycles(30);
+      host.hold_index = -1;
+      wait_done(cut_packet, "cut marker");
+      if (!cut_packet.cut)
+        fail("the neighbour's open packet was not closed by a cut marker");
+      wait_running("neighbour reset");
+      cycles(150);
+      command(CMD_CLEAR_NODE | 32'd12);
+      sb.clear_node(12);
+      for (int i = 0; i < 3; i++) begin
+        void'(home_now(PORT_E, 12, 2));
+        host.add(host.make_packet(12, 3));
+      end
+      drain("neighbour reset");
+      check_counters("neighbour reset");
+    endtask
+
+    task automatic test_fabric_reset();
+      int tag;
+      realtime fabric_release;
+      max_cycles = 16000;
+
+      // hresetn released 1 us before core_rst_n, with writes in between
+      note("fabric reset: power-up order");
+      set_core_reset(0);
+      set_fabric_reset(0);
+      cycles(24);
+      @(fabric_tick);
+      #0.3;
+      set_fabric_reset(1);
+      fabric_release = $realtime;
+      cycles(30);
+      tag = ahb.queue_access(0, REG_STATUS, 32'h0);
+      wait_tag(tag, 4);
+      if (ahb.rdata[tag] !== 32'h1)
+        fail($sformatf("STATUS before the core leaves reset reads %h", ahb.rdata[tag]));
+      reg_expect(REG_CTRL, 32'h0);
+      reg_write(REG_NODE, NODE_VALUE);
+      reg_write(REG_TIMEOUT, 32'h180);
+      reg_write(REG_CTRL, 32'h1);
+      reg_write(REG_IRQ_ENABLE, 32'hF);
+      #(fabric_release + 1000.0 - $realtime);
+      @(core_tick);
+      #0.2;
+      set_core_reset(1);
+      wait_running("power-up");
+      host.judge = 1;
+      reg_expect(REG_TIMEOUT, 32'h180);
+
+      // fabric resets in mid-traffic, each with an access in the first cycle after
+      mixed_traffic(250);
+      cycles(500);
+      for (int k = 0; k < 3; k++) begin
+        note($sformatf("fabric reset %0d", k));
+        @(fabric_tick);
+        #0.4;
+      set_fabric_reset(0);
+        repeat (12) @(fabric_tick);
+        case (k)
+          0: tag = ahb.queue_access(0, REG_CTRL, 32'h0);
+          1: tag = ahb.queue_access(1, REG_IRQ_ENABLE, 32'h5);
+          default: tag = ahb.queue_access(1, REG_CTRL, 32'h3);
+        endcase
+        #0.3;
+      set_fabric_reset(1);
+        wait_tag(tag);
+        if (ahb.error[tag])
+          fail("first access after the fabric reset got ERROR");
+        if (k == 0 && ahb.rdata[tag] !== 32'h1)
+          fail($sformatf("CTRL after the fabric reset reads %h, the core holds 1", ahb.rdata[tag]));
+        reg_expect(REG_NODE, NODE_VALUE);
+        reg_expect(REG_TIMEOUT, 32'h180);
+        case (k)
+          0: reg_expect(REG_IRQ_ENABLE, 32'h0);
+          1: reg_expect(REG_IRQ_ENABLE, 32'h5);
+          default: begin
+            reg_expect(REG_CTRL, 32'h3);
+            reg_expect(REG_STATUS, 32'h0003_0000, 32'h0003_0000);
+            reg_write(REG_CTRL, 32'h1);
+            reg_expect(REG_STATUS, 32'h0001_0000, 32'h0003_0000);
+          end
+        endcase
+        cycles(300);
+      end
+      stop_traffic();
+      drain("fabric reset");
+      check_counters("fabric reset");
+    endtask
+
+    task automatic test_regs();
+      logic [31:0] v;
+      logic [11:0] holes[$];
+      int tags[$];
+      int rounds;
+      int injects;
+      int last_stop;
+      max_cycles = 40000;
+      power_up();
+
+      // values after reset
+      note("regs: reset values");
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_CTRL, 32'h0);
+      reg_expect(REG_NODE, 32'h0);
+      reg_expect(REG_TIMEOUT, 32'h200);
+      reg_expect(REG_COMMAND, 32'h0);
+      reg_expect(REG_IRQ_ENABLE, 32'h0);
+      reg_expect(REG_EVENTS, 32'h0);
+      reg_expect(REG_STATUS, 32'h0000_00F2, 32'h0003_0FF3);
+      for (int l = 0; l < 4; l++)
+        for (int c = 0; c < 3; c++)
+          reg_expect(link_counter(l, c), 32'h0);
+      reg_expect(REG_DROPS, 32'h0);
+      reg_expect(REG_CUT_PACKETS, 32'h0);
+      reg_expect(REG_HOST_ERRORS, 32'h0);
+
+      // writable fields, reserved bits and read-only registers
+      reg_write(REG_NODE, 32'hFFFF_EB9B);
+      reg_expect(REG_NODE, NODE_VALUE);
+      reg_write(REG_TIMEOUT, 32'hFFFF_F040);
+      reg_expect(REG_TIMEOUT, 32'h040);
+      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFF5);
+      reg_expect(REG_IRQ_ENABLE, 32'h5);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      reg_write(REG_TIMEOUT, 32'h200);
+      reg_write(REG_CTRL, 32'hFFFF_FFFD);
+      reg_expect(REG_CTRL, 32'h1);
+      wait_running("regs");
+      host.judge = 1;
+      reg_write(REG_ID, 32'h0);
+      reg_write(REG_EVENTS, 32'hF);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_DROPS, 32'h1234);
+      reg_write(link_counter(PORT_E, 0), 32'h55);
+      reg_write(REG_COMMAND, 32'h0);
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_EVENTS, 32'h0);
+      reg_expect(REG_DROPS, 32'h0);
+      reg_expect(link_counter(PORT_E, 0), 32'h0);
+      reg_expect(REG_COMMAND, 32'h0);
+
+      // error responses change nothing
+      note("regs: error responses");
+      holes = '{12'h01C, 12'h024, 12'h030, 12'h03C, 12'h04C, 12'h05C, 12'h06C, 12'h07C, 12'h08C, 12'h090,
+                12'h0FC, 12'h100, 12'h400, 12'hFFC};
+      foreach (holes[i]) begin
+        reg_error(holes[i], 0);
+        reg_error(holes[i], 1);
+      end
+      reg_error(12'h005, 1);
+      reg_error(12'h006, 1);
+      reg_error(12'h016, 1);
+      reg_error(12'h00A, 0);
+      reg_error(REG_IRQ_ENABLE, 1, 3'b000);
+      reg_error(REG_IRQ_ENABLE, 1, 3'b001);
+      reg_error(REG_IRQ_ENABLE, 1, 3'b011);
+      reg_error(REG_CTRL, 0, 3'b000);
+      reg_expect(REG_IRQ_ENABLE, 32'h0);
+      reg_expect(REG_CTRL, 32'h1);
+      reg_expect(REG_NODE, NODE_VALUE);
+
+      // transfers for another slave, with its wait states
+      ahb.foreign_wait_pm = 700;
+      tags.delete();
+      tags.push_back(ahb.queue_access(1, REG_IRQ_ENABLE, 32'hF, 3'b010, 0));
+      tags.push_back(ahb.queue_access(0, REG_IRQ_ENABLE, 32'h0));
+      tags.push_back(ahb.queue_access(1, REG_CTRL, 32'h3, 3'b010, 0));
+      tags.push_back(ahb.queue_access(0, REG_CTRL, 32'h0));
+      foreach (tags[i])
+        wait_tag(tags[i]);
+      if (ahb.rdata[tags[1]] !== 32'h0 || ahb.rdata[tags[3]] !== 32'h1)
+        fail("a transfer for another slave changed a register");
+      ahb.foreign_wait_pm = 0;
+
+      // back-to-back writes across clock phases, read back through a snapshot
+      note("regs: back-to-back writes");
+      track_phases = 1;
+      last_stop = 0;
+      rounds = 220;
+      for (int r = 0; r < rounds; r++) begin
+        int a;
+        int b;
+        int pattern;
+        logic [31:0] t;
+        logic [31:0] irq_value;
+        bit cleared;
+        int t_status;
+        int t_errors;
+        int t_timeout;
+        int t_irq;
+        a = !last_stop;
+        b = $urandom_range(1);
+        pattern = $urandom_range(4);
+        t = 32'(16 + $urandom_range(4000));
+        irq_value = 32'($urandom_range(15));
+        cleared = 0;
+        if ((pattern == 2 || pattern == 3) && last_stop == 0) begin
+          host.add(host.make_stray(TYPE_TAIL));
+          cycles(30);
+          if (host.busy())
+            fail("a lone tail flit was not taken at loc_in");
+        end
+        repeat ($urandom_range(3)) @(fabric_tick);
+        tags.delete();
+        case (pattern)
+          0: begin
+            tags.push_back(ahb.queue_access(1, REG_CTRL, 32'(1 + 2 * a)));
+            tags.push_back(ahb.queue_access(1, REG_CTRL, 32'(1 + 2 * b)));
+          end
+          1: begin
+            tags.push_back(ahb.queue_access(1, REG_TIMEOUT, 32'h200));
+            tags.push_back(ahb.queue_access(1, REG_CTRL, 32'(1 + 2 * b)));
+            tags.push_back(ahb.queue_access(1, REG_TIMEOUT, t));
+          end
+          2: begin
+            tags.push_back(ahb.queue_access(1, REG_CTRL, 32'(1 + 2 * b)));
+            tags.push_back(ahb.queue_access(1, REG_COMMAND, CMD_CLEAR_COUNTERS));
+            cleared = 1;
+          end
+          3: begin
+            tags.push_back(ahb.queue_access(1, REG_COMMAND, CMD_CLEAR_COUNTERS));
+            tags.push_back(ahb.queue_access(1, REG_CTRL, 32'(1 + 2 * b)));
+            cleared = 1;
+          end
+          default: begin
+            tags.push_back(ahb.queue_access(1, REG_NODE, NODE_VALUE));
+            tags.push_back(ahb.queue_access(1, REG_CTRL, 32'(1 + 2 * b)));
+            tags.push_back(ahb.queue_access(1, REG_IRQ_ENABLE, irq_value));
+          end
+        endcase
+        t_status = ahb.queue_access(0, REG_STATUS, 32'h0);
+        t_errors = ahb.queue_access(0, REG_HOST_ERRORS, 32'h0);
+        t_timeout = ahb.queue_access(0, REG_TIMEOUT, 32'h0);
+        t_irq = ahb.queue_access(0, REG_IRQ_ENABLE, 32'h0);
+        foreach (tags[i])
+          wait_tag(tags[i]);
+        wait_tag(t_status);
+        wait_tag(t_errors);
+        wait_tag(t_timeout);
+        wait_tag(t_irq);
+        foreach (tags[i])
+          if (ahb.error[tags[i]])
+            fail("back-to-back write got ERROR");
+        if (ahb.rdata[t_status][17:16] !== {1'(b), 1'b1})
+          fail($sformatf("round %0d pattern %0d: STATUS %h after writing INJECT_STOP %0d", r, pattern,
+                         ahb.rdata[t_status], b));
+        if (cleared && ahb.rdata[t_errors] !== 32'h0)
+          fail($sformatf("round %0d: HOST_ERRORS %0d after CLEAR_COUNTERS", r, ahb.rdata[t_errors]));
+        if (pattern == 1 && ahb.rdata[t_timeout] !== t)
+          fail($sformatf("round %0d: TIMEOUT reads %h, written %h", r, ahb.rdata[t_timeout], t));
+        if (pattern == 4 && ahb.rdata[t_irq] !== irq_value)
+          fail($sformatf("round %0d: IRQ_ENABLE reads %h, written %h", r, ahb.rdata[t_irq], irq_value));
+        last_stop = b;
+        if (cleared)
+          sb.clear_counts();
+      end
+      track_phases = 0;
+      note($sformatf("regs: %0d write phase offsets against core_clk", phase_seen.size()));
+      if (phase_seen.size() < 100)
+        fail($sformatf("back-to-back writes met only %0d clock phase offsets", phase_seen.size()));
+      reg_write(REG_CTRL, 32'h1);
+      reg_write(REG_TIMEOUT, 32'h200);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      cycles(30);
+      clear_counters();
+
+      // events, one at a time, and the interrupt
+      note("regs: events");
+      command(CMD_CLEAR_EVENTS);
+      reg_expect(REG_EVENTS, 32'h0);
+      peers[PORT_E].tx_corrupt_pm = 1000;
+      void'(transit_now(PORT_E, 13, 9, 1));
+      while (peers[PORT_E].bad_words_sent == 0)
+        cycles(1);
+      peers[PORT_E].tx_corrupt_pm = 0;
+      drain("link error");
+      reg_expect(REG_EVENTS, 32'h1);
+
+      begin
+        tb_packet p;
+        wait_window(9);
+        p = mesh.build(PORT_W, 9, HOME_NODE, (mesh.source_next[9] + 9) & 4095, 2, 0, 0, 0);
+        p.expect_drop = 1;
+        mesh.send(PORT_W, p);
+        cycles(60);
+      end
+      reg_expect(REG_EVENTS, 32'h3);
+
+      reg_write(REG_TIMEOUT, 32'd40);
+      peers[PORT_N].deaf_flits = 1;
+      void'(transit_now(PORT_S, 3, 27, 1));
+      drain("timeout event");
+      reg_write(REG_TIMEOUT, 32'h200);
+      reg_expect(REG_EVENTS, 32'h7);
+
+      link_up[PORT_S] = 1'b0;
+      cycles(40);
+      reg_expect(REG_STATUS, 32'h0000_00B0, 32'h0000_00F0);
+      cycles(20);
+      link_up[PORT_S] = 1'b1;
+      cycles(40);
+      reg_expect(REG_EVENTS, 32'hF);
+      check_counters("events");
+
+      for (int k = 0; k < 4; k++) begin
+        reg_write(REG_IRQ_ENABLE, 32'(1 << k));
+        repeat (8) @(fabric_tick);
+        if (dut_irq !== 1'b1)
+          fail($sformatf("ahb_irq low with event %0d pending and enabled", k));
+      end
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      repeat (8) @(fabric_tick);
+      if (dut_irq !== 1'b0)
+        fail("ahb_irq high with no event enabled");
+      reg_write(REG_IRQ_ENABLE, 32'hF);
+      command(CMD_CLEAR_EVENTS);
+      repeat (8) @(fabric_tick);
+      reg_expect(REG_EVENTS, 32'h0);
+      if (dut_irq !== 1'b0)
+        fail("ahb_irq high after CLEAR_EVENTS");
+      link_up[PORT_N] = 1'b0;
+      cycles(20);
+      link_up[PORT_N] = 1'b1;
+      cycles(20);
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      repeat (8) @(fabric_tick);
+      if (dut_irq !== 1'b0)
+        fail("ahb_irq high for a disabled event");
+      reg_write(REG_IRQ_ENABLE, 32'h8);
+      repeat (8) @(fabric_tick);
+      if (dut_irq !== 1'b1)
+        fail("ahb_irq low for LINK_DOWN");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      command(CMD_CLEAR_EVENTS | CMD_CLEAR_COUNTERS);
+      sb.clear_counts();
+      for (int l = 0; l < 4; l++) begin
+        peers[l].bad_words_sent = 0;
+        peers[l].nacks_seen = 0;
+        peers[l].nacks_delivered = 0;
+        peers[l].replay_episodes = 0;
+        peers[l].rise_episodes = 0;
+      end
+
+      // accesses while the core is in reset complete at once
+      note("regs: core in reset");
+      #0.27;
+      set_core_reset(0);
+      host.judge = 0;
+      cycles(20);
+      sb.core_reset();
+      mesh.forget_home();
+      begin
+        int tag;
+        tag = ahb.queue_access(0, REG_STATUS, 32'h0);
+        wait_tag(tag, 4);
+        if (ahb.rdata[tag][0] !== 1'b1)
+          fail($sformatf("STATUS in core reset reads %h", ahb.rdata[tag]));
+        tag = ahb.queue_access(1, REG_TIMEOUT, 32'h123);
+        wait_tag(tag, 4);
+        tag = ahb.queue_access(0, REG_TIMEOUT, 32'h0);
+        wait_tag(tag, 4);
+        if (ahb.rdata[tag] !== 32'h123)
+          fail($sformatf("TIMEOUT written in core reset reads %h", ahb.rdata[tag]));
+      end
+      cycles(4);
+      #0.2;
+      set_core_reset(1);
+      cycles(3);
+      host.judge = 1;
+      wait_running("regs core reset");
+      reg_write(REG_TIMEOUT, 32'h200);
+      clear_counters();
+      mixed_traffic(150);
+      cycles(600);
+      stop_traffic();
+      drain("regs");
+      check_counters("regs");
+    endtask
+
+    task automatic test_link_events();
+      logic [31:0] v;
+      tb_packet first;
+      int deaf_left;
+      int unacked;
+      max_cycles = 20000;
+      power_up();
+
+      // nothing is taken before CONFIG_VALID
+      note("link events: configuration gate");
+      reg_write(REG_NODE, NODE_VALUE);
+      peers[PORT_W].rogue_flits = 8;
+      first = host.make_packet(9, 2);
+      host.add(first);
+      for (int n = 0; n < 300; n++) begin
+        cycles(1);
+        if (dut_loc_in_ready === 1'b1)
+          fail("loc_in_ready high before CONFIG_VALID");
+      end
+      for (int l = 0; l < 4; l++)
+        if (peers[l].other_words_seen != 0 || peers[l].restart_answers_seen != 0 || peers[l].restart_requests_seen == 0)
+          fail($sformatf("link %s before CONFIG_VALID: %0d requests, %0d answers, %0d other words", port_name(l),
+                         peers[l].restart_requests_seen, peers[l].restart_answers_seen, peers[l].other_words_seen));
+      reg_write(REG_CTRL, 32'h1);
+      wait_running("configuration gate");
+      host.judge = 1;
+      wait_done(first, "configuration gate");
+
+      // a retrain with unacknowledged flits in flight both ways
+      note("link events: retrain with 40 unacknowledged flits");
+      void'(add_home(PORT_W, 500));
+      host.dests = '{0, 1, 2, 8, 9, 10, 16, 17};
+      host.start_pm = 500;
+      host.min_length = 2;
+      host.max_length = 4;
+      host.enabled = 1;
+      cycles(300);
+      peers[PORT_W].deaf_flits = 40;
+      while (peers[PORT_W].deaf_flits > 0)
+        cycles(1);
+      unacked = (peers[PORT_W].mon_next - peers[PORT_W].mon_acked - 1) & 511;
+      note($sformatf("link events: %0d flits unacknowledged at the fall", unacked));
+      if (unacked < 40)
+        fail($sformatf("retrain: only %0d flits unacknowledged", unacked));
+      link_up[PORT_W] = 1'b0;
+      cycles(100);
+      reg_expect(REG_STATUS, 32'h0000_0070, 32'h0000_00F0);
+      link_up[PORT_W] = 1'b1;
+      cycles(400);
+      stop_traffic();
+      drain("retrain");
+      reg_expect(REG_EVENTS, 32'h8, 32'h8);
+      check_counters("retrain");
+
+      // link_up falls on an idle link
+      note("link events: fall on an idle link");
+      command(CMD_CLEAR_EVENTS);
+      reg_expect(REG_EVENTS, 32'h0);
+      reg_write(REG_IRQ_ENABLE, 32'h8);
+      link_up[PORT_N] = 1'b0;
+      cycles(40);
+      link_up[PORT_N] = 1'b1;
+      cycles(20);
+      reg_expect(REG_EVENTS, 32'h8);
+      repeat (8) @(fabric_tick);
+      if (dut_irq !== 1'b1)
+        fail("ahb_irq low after LINK_DOWN");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      void'(transit_now(PORT_S, 2, 27, 3));
+      void'(transit_now(PORT_N, 27, 2, 3));
+
+      // CLEAR_NODE from idle
+      note("link events: CLEAR_NODE");
+      for (int i = 0; i < 3; i++) begin
+        void'(home_now(PORT_W, 9, 2));
+        host.add(host.make_packet(9, 2));
+      end
+      drain("before CLEAR_NODE");
+      command(CMD_CLEAR_NODE | 32'd9);
+      sb.clear_node(9);
+      mesh.node_reset(9);
+      for (int i = 0; i < 3; i++) begin
+        void'(home_now(PORT_W, 9, 3));
+        host.add(host.make_packet(9, 1));
+      end
+      drain("after CLEAR_NODE");
+      check_counters("link events");
+    endtask
+
+    task automatic run();
+      case (test_name)
+        "smoke": test_smoke();
+        "latency": test_latency();
+        "workload": test_workload();
+        "idle": test_idle();
+        "retry": test_retry();
+        "reorder": test_reorder();
+        "credits": test_credits();
+        "core_reset": test_core_reset();
+        "fabric_reset": test_fabric_reset();
+        "regs": test_regs();
+        "link_events": test_link_events();
+        default: fail($sformatf("no test named %s", test_name));
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+endpackage
