@@ -27,17 +27,20 @@ $(BENCH_EXE): $(RTL_FILES) $(MODEL_FILES) $(TB_FILES) tb/grysbok_rtr_tb.f
 	  --x-assign unique --x-initial unique -Irtl --top-module grysbok_rtr_tb \
 	  -Mdir $(SIM_BUILD)/verilator $(MODEL_FILES) $(RTL_FILES) -f tb/grysbok_rtr_tb.f
 
-# one run; passes when the last line is BENCH PASS
+# one run; passes when the bench's last line, ahead of the simulator's own
+# report lines, is BENCH PASS
+LAST_LINE = grep -v -e '^- ' -e '^%' $(1) | tail -n 1
+
 bench: $(BENCH_EXE)
 	$(BENCH_EXE) +verilator+rand+reset+2 +verilator+seed+$(SEED) +test=$(TEST) +scan_out_low \
 	  +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/$(TEST).log 2>&1; status=$$?; \
-	  tail -3 $(SIM_BUILD)/$(TEST).log; \
-	  test $$status -eq 0 && test "`tail -n 1 $(SIM_BUILD)/$(TEST).log`" = "BENCH PASS"
+	  $(call LAST_LINE,$(SIM_BUILD)/$(TEST).log); \
+	  test $$status -eq 0 && test "`$(call LAST_LINE,$(SIM_BUILD)/$(TEST).log)`" = "BENCH PASS"
 
 bench-all: $(BENCH_EXE)
 	@failed=""; for t in $(TESTS); do \
 	  $(MAKE) -f tools/sim.mk --no-print-directory bench TEST=$$t > /dev/null 2>&1 || failed="$$failed $$t"; \
-	  printf '%-14s %s\n' $$t "`tail -n 1 $(SIM_BUILD)/$$t.log`"; \
+	  printf '%-14s %s\n' $$t "`grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/$$t.log | tail -n 1`"; \
 	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 # four-state run from an unknown start
@@ -47,7 +50,7 @@ $(SIM_BUILD)/poppy.f: $(RTL_FILES) $(MODEL_FILES) tb/grysbok_rtr_tb.f
 
 poppy: $(SIM_BUILD)/poppy.f
 	$(POPPY) sim -f $(SIM_BUILD)/poppy.f --top grysbok_rtr_tb --timescale 1ns/1ps --threads 2 \
-	  --build-threads 2 --cache $(SIM_BUILD)/poppy --seed $(SEED) +test=$(TEST) +period_ns=$(PERIOD_NS) \
+	  --build-threads 2 --cache $(SIM_BUILD)/poppy --seed $(SEED) +test=$(TEST) +scan_out_low +period_ns=$(PERIOD_NS) \
 	  > $(SIM_BUILD)/poppy_$(TEST).log 2>&1; status=$$?; \
 	  tail -3 $(SIM_BUILD)/poppy_$(TEST).log; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(SIM_BUILD)/poppy_$(TEST).log
