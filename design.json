@@ -54,9 +54,38 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "grysbok_rtr_tb",
+    "files": [
+      "tb/rtr_tb_pkg.sv",
+      "tb/rtr_link_peer.sv",
+      "tb/rtr_ref_model.sv",
+      "tb/rtr_mesh.sv",
+      "tb/rtr_host.sv",
+      "tb/rtr_ahb_master.sv",
+      "tb/rtr_tests.sv",
+      "tb/grysbok_rtr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=smoke",
+      "+test=latency",
+      "+test=workload",
+      "+test=idle",
+      "+test=retry",
+      "+test=reorder",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=regs",
+      "+test=link_events"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/rtr_ref_model.sv",
   "macros": [
     "fakeram_256x64"
   ],
