@@ -193,7 +193,7 @@ Word kinds
    * - 1
      - 1
      - 1
-     - Malformed. It is dropped and counted as a CRC error.
+     - Malformed. It is dropped, counted and handled as a word with a bad CRC.
 
 CRC
 ~~~
@@ -291,7 +291,7 @@ stores. It takes place only after a core reset of either node:
 4. A running unit that receives a restart request discards its replay store and
    starts again at sequence 0 in both directions, in the answer state.
 5. A running unit that receives a restart answer sends its current
-   acknowledgement once (ack_seq 511 if it has accepted nothing since the
+   acknowledgement once for each answer (ack_seq 511 if it has accepted nothing since the
    restart). This moves a peer out of the answer state when its own answers were
    lost, and it starts no exchange, because acknowledgements are never
    answered.
@@ -403,8 +403,8 @@ the input queue. Among several eligible sources the order is round robin.
 
 Release acknowledgements are cumulative. The destination sends its debt to S in
 the ack fields of the next head flit that it sends to S. It sends a one-flit
-acknowledgement packet (class 1, type ``00``, seq 0) only when two releases are
-owed to S, or 64 cycles after the oldest owed release. An acknowledgement packet
+acknowledgement packet (class 1, type ``00``, seq 0, ack_valid set) only when
+two releases are owed to S, or 64 cycles after the oldest owed release. An acknowledgement packet
 is not sequenced and takes no window slot.
 
 A release acknowledgement with sequence r from D is taken by the stamping entry
@@ -513,8 +513,8 @@ Register map
      - ``STATUS``
      - RO, snapshot
      - 0x1
-     - [0] ``CORE_IN_RESET``, [1] ``DRAINED``, [7:4] ``LINK_UP`` (n, e, s, w),
-       [11:8] ``LINK_RUNNING``, [16] ``CONFIG_VALID`` as the core holds it, [17]
+     - [0] ``CORE_IN_RESET``, [1] ``DRAINED``, [7:4] ``LINK_UP`` (bit 4 + L for link L),
+       [11:8] ``LINK_RUNNING`` (bit 8 + L), [16] ``CONFIG_VALID`` as the core holds it, [17]
        ``INJECT_STOP`` as the core holds it
    * - 0x040 + 0x10 * L
      - ``CRC_ERRORS``
@@ -548,8 +548,8 @@ Register map
      - 0
      - [15:0] packets discarded at the local input
 
-Counters saturate at 0xFFFF and are cleared by ``CLEAR_COUNTERS``. Events are
-sticky until ``CLEAR_EVENTS``. ``LINK_ERROR`` is raised by a CRC error or a
+Counters saturate at 0xFFFF and are cleared by ``CLEAR_COUNTERS`` and by a core
+reset. Events are sticky until ``CLEAR_EVENTS`` or a core reset. ``LINK_ERROR`` is raised by a CRC error or a
 negative acknowledgement sent, ``LINK_DOWN`` by a fall of any ``link_X_up``
 while ``CONFIG_VALID`` is set. ``ahb_irq`` is the OR of the events that
 ``IRQ_ENABLE`` enables.
@@ -573,7 +573,9 @@ after a neighbour's reset when no packet of the reset node is in flight.
 Otherwise use the full recovery:
 
 1. Set ``INJECT_STOP`` in every node. Each local port stops taking host heads at
-   the next packet boundary and keeps sending acknowledgement packets.
+   the next packet boundary and keeps sending acknowledgement packets. While
+   the stop holds, ``loc_in_ready`` stays low at every packet boundary, so a flit
+   with no open packet waits too.
 2. Wait until ``DRAINED`` reads 1 in every node. A node is drained when it holds
    no flit in any buffer, queue or store, no link holds an unacknowledged flit,
    and no release acknowledgement is owed.

@@ -3,6 +3,7 @@
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= sdc/grysbok_rtr_func.sdc
+PNR_SHIFT_SDC ?= sdc/grysbok_rtr_shift.sdc
 PLATFORM_DIR ?= build/platform/asap7
 PLATFORM_STAMP ?= build/platform/asap7.sha256
 REPLAY_ARRANGEMENT ?= setback
@@ -11,14 +12,16 @@ LAYOUT_IMAGE ?= build/grysbok_rtr_place.png
 
 PNR_SUMS = $(PNR_DIR)/sums
 PNR_COMMON = flow/settings.tcl flow/common.tcl $(PNR_SDC) $(PLATFORM_STAMP)
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
+PNR_BACKEND = $(PNR_COMMON) flow/backend.tcl $(PNR_SHIFT_SDC)
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) \
     PNR_DIR=$(PNR_DIR) REPLAY_ARRANGEMENT=$(REPLAY_ARRANGEMENT)
 CHECK_ENV = $(PNR_ENV) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan place bands ir-estimate layout-image check-floorplan check-floorplan-fails r9-compare pnr-force
+.PHONY: floorplan place cts bands ir-estimate layout-image check-floorplan check-floorplan-fails r9-compare pnr-force
 
 floorplan: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/5_place.odb
+cts: $(PNR_DIR)/6_cts.odb
 bands: $(PNR_DIR)/reports/bands.rpt
 layout-image: $(LAYOUT_IMAGE)
 
@@ -70,6 +73,12 @@ $(PNR_DIR)/4_scan_stitch.odb: $(PNR_DIR)/3_pdn.odb $(PNR_SUMS)/scan_stitch.sum
 
 $(PNR_DIR)/5_place.odb: $(PNR_DIR)/4_scan_stitch.odb $(PNR_SUMS)/place.sum
 	$(call run_stage,flow/place.tcl,5_place)
+
+$(PNR_SUMS)/cts.sum: $(PNR_BACKEND) flow/cts.tcl flow/clock_report.tcl pnr-force
+	$(content_sum)
+
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(PNR_SUMS)/cts.sum
+	$(call run_stage,flow/cts.tcl,6_cts)
 
 $(PNR_DIR)/2_scan_swap.def: $(PNR_DIR)/2_scan_swap.odb ;
 $(PNR_DIR)/5_place.def: $(PNR_DIR)/5_place.odb ;

@@ -18,7 +18,8 @@ proc location_of {inst} {
 
 # Sort the scan flops into their clock domains
 set scan_masters [dict values $scan_swap_map]
-set domains [dict create]
+# List core_clk first, so that its chains take the low scan ports and the hclk chain the last one, as the shift constraints expect
+set domains [dict create core_clk {} hclk {}]
 set flop_domain [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
