@@ -1,0 +1,41 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, hold at the fast corner. Figures that involve the SRAM macros rest
+on their typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S01
+     - ``BUF_DEPTH`` 2, 3 and 4
+     - synthesis
+     - -42 (ideal, before repair)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 6,841 / 7,324 / 7,873
+     - ``s01_buffer_depth.rst``
+   * - P01
+     - ``BUF_DEPTH`` 3, 42,990 cells
+     - global and detailed placement, both replay arrangements
+     - +87.3 (set back), +84.5 (flush)
+     - 0
+     - not run
+     - 1 (set back), 7 (flush)
+     - not run
+     - 8,656
+     - ``p01_replay_arrangement.rst``
