@@ -70,6 +70,7 @@ module local_port #(
     wire         main_load;
     wire         skid_next;
     wire         host_open_next;
+    wire         window_ready;
 
     assign host_flit      = {loc_in_flit[FLIT_TYPE_HI:FLIT_TYPE_LO], loc_in_flit[111:0]};
     assign take           = loc_in_valid & loc_in_ready;
@@ -92,7 +93,7 @@ module local_port #(
             end
             skid_valid   <= skid_next;
             host_open    <= host_open_next;
-            loc_in_ready <= cfg_valid & ~skid_next & ~(cfg_inject_stop & ~host_open_next);
+            loc_in_ready <= cfg_valid & ~skid_next & ~(cfg_inject_stop & ~host_open_next) & window_ready;
         end
     end
 
@@ -131,6 +132,43 @@ module local_port #(
     assign dest_seq        = next_seq[dest_node];
     assign dest_unreleased = unreleased[dest_node];
     assign window_open     = (dest_unreleased != WINDOW);
+
+    // Count each window with the heads that wait in the input and skid
+    // registers, because the host sees a head as sent once it is taken.
+    wire       skid_head;
+    wire [4:0] skid_dest;
+
+    assign skid_head = ~skid_flit[113];
+    assign skid_dest = skid_flit[FLIT_DEST_NODE_HI:FLIT_DEST_NODE_LO];
+
+    reg [31:0] window_full;
+    reg [31:0] window_last;
+
+    always @(*) begin : window_fill
+        integer entry;
+        reg [2:0] waiting;
+        reg [2:0] fill;
+        for (entry = 0; entry < 32; entry = entry + 1) begin
+            waiting = {2'd0, main_valid & main_head & (dest_node == entry[4:0])}
+                    + {2'd0, skid_valid & skid_head & (skid_dest == entry[4:0])};
+            fill    = unreleased[entry] + waiting;
+            window_full[entry] = (fill >= WINDOW);
+            window_last[entry] = (fill >= WINDOW - 3'd1);
+        end
+    end
+
+    // Ready is registered, so it is judged on the flit that the host holds
+    // when one is waiting, and otherwise on any head that could come next.
+    wire       offer_head;
+    wire [4:0] offer_dest;
+    wire       offer_waits;
+    wire       any_window_full;
+
+    assign offer_head      = ~loc_in_flit[FLIT_TYPE_HI];
+    assign offer_dest      = loc_in_flit[FLIT_DEST_NODE_HI:FLIT_DEST_NODE_LO];
+    assign offer_waits     = loc_in_valid & ~loc_in_ready;
+    assign any_window_full = (|window_full) | (take & offer_head & window_last[offer_dest]);
+    assign window_ready    = offer_waits ? ~(offer_head & window_full[offer_dest]) : ~any_window_full;
 
     // channel room
     wire [2:0] count0;
@@ -346,22 +384,28 @@ module local_port #(
 
     // write and window checks
     property write_has_room;
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         write_valid |-> (write_vc ? room1 : room0);
     endproperty
 
     property stamp_inside_window;
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         head_send |-> (dest_unreleased < WINDOW);
     endproperty
 
+    property take_inside_window;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        take & offer_head |-> !window_full[offer_dest];
+    endproperty
+
     property skid_only_behind_main;
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         skid_valid |-> main_valid;
     endproperty
 
     assert property (write_has_room);
     assert property (stamp_inside_window);
+    assert property (take_inside_window);
     assert property (skid_only_behind_main);
 
 endmodule

@@ -77,16 +77,44 @@ module regs_ahb (
 
     assign core_in_reset = ~core_rst_n_hclk;
 
-    // decode the address phase
-    wire       accept;
-    wire [9:0] bus_word;
-    reg        bus_mapped;
-    reg        bus_channel;
-    reg        bus_snapshot;
-    wire       bus_error;
+    // An address phase that the bus ends while the block is still in reset
+    // is held here and served at the first edge out of reset. These
+    // registers have no reset, so that they can take it in that cycle.
+    wire        bus_accept;
+    reg         held_valid;
+    reg         held_write;
+    reg  [11:0] held_addr;
+    reg  [2:0]  held_size;
 
-    assign accept   = ahb_hsel & ahb_htrans[1] & ahb_hready;
-    assign bus_word = ahb_haddr[11:2];
+    assign bus_accept = ahb_hsel & ahb_htrans[1] & ahb_hready;
+
+    always @(posedge hclk) begin
+        if (hresetn_sync_n | ahb_hready) begin
+            held_valid <= bus_accept & ~hresetn_sync_n;
+        end
+        if (~hresetn_sync_n & ahb_hready) begin
+            held_write <= ahb_hwrite;
+            held_addr  <= ahb_haddr;
+            held_size  <= ahb_hsize;
+        end
+    end
+
+    // decode the address phase
+    wire        accept;
+    wire        phase_write;
+    wire [11:0] phase_addr;
+    wire [2:0]  phase_size;
+    wire [9:0]  bus_word;
+    reg         bus_mapped;
+    reg         bus_channel;
+    reg         bus_snapshot;
+    wire        bus_error;
+
+    assign accept      = bus_accept | held_valid;
+    assign phase_write = held_valid ? held_write : ahb_hwrite;
+    assign phase_addr  = held_valid ? held_addr : ahb_haddr;
+    assign phase_size  = held_valid ? held_size : ahb_hsize;
+    assign bus_word    = phase_addr[11:2];
 
     always @(*) begin
         bus_mapped   = 1'b0;
@@ -111,7 +139,7 @@ module regs_ahb (
         endcase
     end
 
-    assign bus_error = ~bus_mapped | (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
+    assign bus_error = ~bus_mapped | (phase_size != 3'b010) | (phase_addr[1:0] != 2'b00);
 
     // register copies
     reg         reg_config_valid;
@@ -186,14 +214,15 @@ module regs_ahb (
     wire new_send;
     wire wait_send;
 
-    assign new_ok    = ~copy_wait & (ahb_hwrite ? (~bus_channel | core_in_reset | write_slot)
-                                                : (~bus_snapshot | core_in_reset));
+    assign new_ok    = ~copy_wait & (phase_write ? (~bus_channel | core_in_reset | write_slot)
+                                                 : (~bus_snapshot | core_in_reset));
     assign wait_ok   = ~copy_wait & (dp_write ? (~dp_channel | core_in_reset | write_slot)
                                               : (~dp_snapshot | core_in_reset | dp_done));
-    assign new_send  = ahb_hwrite & bus_channel & ~core_in_reset;
+    assign new_send  = phase_write & bus_channel & ~core_in_reset;
     assign wait_send = dp_write & dp_channel & ~core_in_reset;
 
-    // run the data phase
+    // Run the data phase. In reset, ready stays high unless an address phase
+    // has been held, which then waits here until it is served.
     always @(posedge hclk) begin
         if (!hresetn_sync_n) begin
             dp_valid      <= 1'b0;
@@ -205,11 +234,11 @@ module regs_ahb (
             dp_launched   <= 1'b0;
             dp_done       <= 1'b0;
             dp_word       <= 6'd0;
-            ahb_hreadyout <= 1'b1;
+            ahb_hreadyout <= ~(bus_accept | held_valid);
             ahb_hresp     <= 1'b0;
         end else if (accept) begin
             dp_valid      <= 1'b1;
-            dp_write      <= ahb_hwrite;
+            dp_write      <= phase_write;
             dp_error      <= bus_error;
             dp_channel    <= bus_channel;
             dp_snapshot   <= bus_snapshot;
@@ -335,7 +364,7 @@ module regs_ahb (
     always @(posedge hclk) begin
         if (!hresetn_sync_n) begin
             ahb_hrdata <= 32'd0;
-        end else if (accept & ~ahb_hwrite & ~bus_error & new_ok) begin
+        end else if (accept & ~phase_write & ~bus_error & new_ok) begin
             ahb_hrdata <= read_value;
         end else if (dp_waiting & ~dp_write & ~dp_error & wait_ok) begin
             ahb_hrdata <= read_value;
@@ -455,22 +484,22 @@ module regs_ahb (
     assign hold_bus = {hold_kind, hold_config, hold_command};
 
     property hold_stable;
-        @(posedge hclk) disable iff (!hresetn_sync_n)
+        @(posedge hclk) disable iff (hresetn_sync_n !== 1'b1)
         request && $past(request) |-> $stable(hold_bus);
     endproperty
 
     property request_after_return;
-        @(posedge hclk) disable iff (!hresetn_sync_n)
+        @(posedge hclk) disable iff (hresetn_sync_n !== 1'b1)
         $rose(request) |-> !$past(acknowledge_sync);
     endproperty
 
     property accept_in_free_cycle;
-        @(posedge hclk) disable iff (!hresetn_sync_n)
+        @(posedge hclk) disable iff (hresetn_sync_n !== 1'b1)
         accept |-> !dp_waiting;
     endproperty
 
     property error_two_cycles;
-        @(posedge hclk) disable iff (!hresetn_sync_n)
+        @(posedge hclk) disable iff (hresetn_sync_n !== 1'b1)
         ahb_hresp && !ahb_hreadyout |=> ahb_hresp && ahb_hreadyout;
     endproperty
 

@@ -178,12 +178,12 @@ module regs_core (
 
     // handshake checks
     property snapshot_held;
-        @(posedge core_clk) disable iff (!core_rst_n_sync)
+        @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
         acknowledge |-> $stable(snapshot);
     endproperty
 
     property acknowledge_follows_request;
-        @(posedge core_clk) disable iff (!core_rst_n_sync)
+        @(posedge core_clk) disable iff (core_rst_n_sync !== 1'b1)
         $rose(acknowledge) |-> $past(request_sync);
     endproperty
 
