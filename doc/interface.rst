@@ -323,7 +323,8 @@ Local port
        register.
    * - ``loc_in_flit[127:0]``
      - in
-     - Flit from the host
+     - Flit from the host. Once the host raises ``loc_in_valid`` it must hold
+       the flit and the valid until the block takes it.
    * - ``loc_out_valid``
      - out
      - ``loc_out_flit`` holds a flit for the host. Driven from a register.

@@ -230,6 +230,14 @@ module grysbok_rtr_tb;
     objects_ready = 1;
   end
 
+  // hold the block's own assertions off until both resets have passed its
+  // synchronizers, because a random start state can show a released reset
+  initial begin
+    $assertoff;
+    #20;
+    $asserton;
+  end
+
   // pins that the test sequence drives; start after time zero, because a
   // random start state may show objects_ready set before the objects exist
   initial begin
