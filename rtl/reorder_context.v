@@ -110,14 +110,27 @@ module reorder_context (
                     held <= held_next;
                     complete <= complete_next;
                 end
-                if (hit_complete) begin
-                    last[2*complete_slot +: 2] <= complete_last;
+                if (hit_complete & (complete_slot == 2'd0)) begin
+                    last[1:0] <= complete_last;
+                end
+                if (hit_complete & (complete_slot == 2'd1)) begin
+                    last[3:2] <= complete_last;
+                end
+                if (hit_complete & (complete_slot == 2'd2)) begin
+                    last[5:4] <= complete_last;
+                end
+                if (hit_complete & (complete_slot == 2'd3)) begin
+                    last[7:6] <= complete_last;
                 end
             end
 
             assign expected_all[12*i +: 12] = expected;
             assign held_all[4*i +: 4] = held;
-            assign last_all[2*i +: 2] = last[2*expected[1:0] +: 2];
+            // Select the expected slot's tail position by decode. A variable part-select here was read differently by two front ends.
+            assign last_all[2*i +: 2] = ({2{expected[1:0] == 2'd0}} & last[1:0])
+                                      | ({2{expected[1:0] == 2'd1}} & last[3:2])
+                                      | ({2{expected[1:0] == 2'd2}} & last[5:4])
+                                      | ({2{expected[1:0] == 2'd3}} & last[7:6]);
             assign eligible[i] = releasable;
 
             assign reserve_conflict[i] = hit_reserve & held[reserve_slot] & ~hit_clear;
