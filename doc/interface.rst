@@ -241,7 +241,7 @@ increments the expected sequence and owes an acknowledgement.
 
 When a flit fails one of those tests, the receiver sends one negative
 acknowledgement carrying the expected sequence, counts it, and drops every flit
-until a flit with the expected sequence arrives. A flit that fails while a
+until it accepts a flit with the expected sequence. A flit that fails while a
 negative acknowledgement is already outstanding is dropped silently, unless its
 sequence is lower than that of the flit received before it. That marks a new
 replay pass, and the receiver sends the negative acknowledgement again, because
@@ -270,8 +270,9 @@ Link pause
 
 While ``link_X_up`` is low the link unit sends idle words, ignores every
 incoming word and keeps its sequence numbers, its replay store and its expected
-sequence. When ``link_X_up`` rises again the transmitter sends every held flit
-again from the oldest, and the receiver sends its current acknowledgement once.
+sequence. When ``link_X_up`` rises again a running unit's
+transmitter sends every held flit again from the oldest, and its receiver sends
+its current acknowledgement once.
 No flit is lost by a retrain.
 
 Link restart
@@ -281,13 +282,17 @@ A restart starts both directions of a link at sequence 0 with empty replay
 stores. It takes place only after a core reset of either node:
 
 1. A link unit leaves core reset in the restart state. It sends restart requests
-   and ignores every other word. It leaves this state only when the register
-   block has delivered a configuration with ``CONFIG_VALID`` set.
+   and ignores every other word. It acts on restart words only once the
+   register block has delivered a configuration with ``CONFIG_VALID`` set, and
+   ``TIMEOUT`` cycles after that. The wait drops answers that the peer sent
+   before it could see this node's reset, so ``TIMEOUT`` must exceed the link
+   round trip.
 2. On a restart request or answer, a configured unit in the restart state moves
-   to the answer state and sends restart answers.
-3. In the answer state, a restart answer or a good word with a flit or an
-   acknowledgement moves the unit to the running state. That word, if it is not
-   a restart word, is then handled as in the running state.
+   to the answer state and sends restart answers, and nothing else.
+3. In the answer state, a restart answer or a good word with a flit, an
+   acknowledgement or a negative acknowledgement moves the unit to the running
+   state. That word, if it is not a restart word, is then handled as in the
+   running state. A restart request in the answer state is ignored.
 4. A running unit that receives a restart request discards its replay store and
    starts again at sequence 0 in both directions, in the answer state.
 5. A running unit that receives a restart answer sends its current
@@ -301,7 +306,10 @@ When a restart cuts a packet, both ends close it:
 - A receiver that has taken the head of a packet but not its tail writes a cut
   marker (a tail flit with index 0, the packet's sequence and zero payload) into
   that packet's virtual channel, so that every router and host downstream sees
-  the packet end.
+  the packet end. If that channel is full, the receiver leaves the restart
+  request unanswered until the channel has room, and the peer repeats it. The
+  marker and the restart then take effect in the same cycle, so no marker is
+  ever owed.
 - A transmitter that has sent the head of a packet but not its tail discards the
   rest of that packet as it arrives from the crossbar, up to its tail.
 

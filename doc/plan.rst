@@ -292,8 +292,21 @@ every read is captured in a register at the next edge.
      - {source node, slot, index[1]}, bank = slot[0] xor index[0]
 
 The replay store is written by new flits and read only during replay, never both
-in one cycle. A reorder bank read wins over a write, which waits in a two-entry
-queue that drains into whichever bank is free.
+in one cycle. An acknowledgement that releases the flit under the replay pointer
+moves the pointer to the first held flit. A reorder bank read wins over a write,
+which waits in a two-entry queue that drains into whichever bank is free. The
+queue takes a flit only while it holds fewer than two entries, and in each cycle
+every bank that is not read takes the oldest queued write for it.
+
+The reorder unit issues a read only if its output register and skid entries can
+hold every read in flight with the host stalled from the next cycle on, because
+the macro's read data is valid for one cycle only. The expected sequence E of a
+source advances when packet E is committed to the output (its head pushed on the
+bypass, or the packet chosen from the store), and the release acknowledgement is
+owed when the host takes its tail. A packet in the window cannot reuse E's slot
+before then, because its source waits for that acknowledgement.
+``ack_request_seq`` always shows the current debt of its node, and the request is
+withdrawn when a head takes the debt.
 
 Clocks and resets
 -----------------
