@@ -34,8 +34,11 @@ that covers it.
      - serious
      - A link output sends one packet from head to tail. The receiver picks the
        channel at each head.
-     - link model (two channels, output ownership), bench check that no link
-       output interleaves packets
+     - bench check that no link output interleaves packets, and the ``retry``
+       run's two packets queued for a paused output. The link model keeps one
+       packet at a time at the transmitter and finds no deadlock with two
+       channels and output ownership, but it does not show the interleaving
+       deadlock itself.
    * - R3
      - Unit clock gates closed at reset and after a unit emptied, so a reset, a
        late credit return or an acknowledgement timer was never clocked.
