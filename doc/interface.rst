@@ -243,7 +243,7 @@ When a flit fails one of those tests, the receiver sends one negative
 acknowledgement carrying the expected sequence, counts it, and drops every flit
 until it accepts a flit with the expected sequence. A flit that fails while a
 negative acknowledgement is already outstanding is dropped silently, unless its
-sequence is lower than that of the flit received before it. That marks a new
+sequence is lower than or equal to that of the flit received before it. That marks a new
 replay pass, and the receiver sends the negative acknowledgement again, because
 the first one may have been lost while the pass holds only flits that it already
 has. A bad CRC counts as a failed flit only in the running state.

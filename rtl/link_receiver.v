@@ -16,6 +16,7 @@ module link_receiver #(
     input  wire         link_up_q,
     input  wire         link_rise,
     input  wire         cfg_valid,
+    input  wire [11:0]  cfg_timeout,
     output wire         word_present,
     output wire         state_running,
     output wire         restart_now,
@@ -145,6 +146,27 @@ module link_receiver #(
     assign restart_now = running & request & (~packet_open | open_room);
     assign cut_write   = restart_now & packet_open;
 
+    // Hold off restart words for TIMEOUT cycles from the first cycle with
+    // CONFIG_VALID after reset. Answers that the peer sent before it saw this
+    // reset are still on the wire until then and must not end the handshake.
+    reg  [11:0] restart_wait;
+    reg         wait_over;
+    wire        wait_counting;
+    wire        restart_ready;
+
+    assign wait_counting = (cfg_valid | (restart_wait != 12'd0)) & ~wait_over;
+    assign restart_ready = cfg_valid & wait_over;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            restart_wait <= 12'd0;
+            wait_over    <= 1'b0;
+        end else if (wait_counting) begin
+            restart_wait <= restart_wait + 12'd1;
+            wait_over    <= (restart_wait + 12'd1) >= cfg_timeout;
+        end
+    end
+
     // step the link state
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -152,7 +174,7 @@ module link_receiver #(
         end else begin
             case (state)
                 STATE_RESTART: begin
-                    if ((request | answer) & cfg_valid) begin
+                    if ((request | answer) & restart_ready) begin
                         state <= STATE_ANSWER;
                     end
                 end

@@ -97,6 +97,7 @@ module link_unit #(
         .link_up_q      (link_up_q),
         .link_rise      (link_rise),
         .cfg_valid      (cfg_valid),
+        .cfg_timeout    (cfg_timeout),
         .word_present   (word_present),
         .state_running  (state_running),
         .restart_now    (restart_now),
