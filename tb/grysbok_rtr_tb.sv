@@ -294,6 +294,7 @@ module grysbok_rtr_tb;
         din.crc = out_crc[p];
         peers[p].link_up = link_up[p];
         peers[p].judge = core_judge;
+        peers[p].block_reset = core_rst_n !== 1'b1;
         drive_word[p] = peers[p].step(core_judge ? din : '0);
         while (peers[p].next_event(event_item))
           sb.peer_event(p, event_item);

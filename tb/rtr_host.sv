@@ -35,6 +35,7 @@ package rtr_host_pkg;
     bit hold_last;
     int hold_index;
     bit holding;
+    longint take_limit;
     bit judge;
 
     int flits_taken;
@@ -63,6 +64,7 @@ package rtr_host_pkg;
       hold_last = 0;
       hold_index = -1;
       holding = 0;
+      take_limit = -1;
       judge = 0;
       flits_taken = 0;
       flits_given = 0;
@@ -103,6 +105,14 @@ package rtr_host_pkg;
 
     function void add(tb_packet p);
       queue.push_back(p);
+    endfunction
+
+    // drop the packet being sent, as the host's own reset would
+    function void abandon();
+      current = null;
+      current_index = 0;
+      in_valid = 0;
+      holding = 0;
     endfunction
 
     function void generate_traffic();
@@ -174,6 +184,8 @@ package rtr_host_pkg;
 
       // next loc_out_ready
       if (!judge)
+        out_ready = 0;
+      else if (take_limit >= 0 && flits_taken >= take_limit)
         out_ready = 0;
       else if (stall_left > 0) begin
         stall_left--;

@@ -12,9 +12,17 @@ package rtr_link_peer_pkg;
     int state;
     bit configured;
     int config_wait;
+    int restart_wait;
+    int configure_on_answer;
     bit link_up;
     bit was_up;
     int down_grace;
+    bit block_reset;
+
+    // wire between the peer and the block
+    int wire_delay;
+    link_word_t wire_from_block[$];
+    link_word_t wire_to_block[$];
 
     // transmitter
     logic [8:0] tx_next;
@@ -62,6 +70,28 @@ package rtr_link_peer_pkg;
     int rogue_flits;
     int rx_space;
 
+    // restart faults. Of the peer's own answers, number corrupt_answer has
+    // its valid bit flipped and those between it and the first are lost.
+    bit lose_answers;
+    int corrupt_answer;
+    bit drop_answers;
+    int corrupt_answer_in;
+    int answers_sent;
+    link_word_t run_word;
+
+    // restart behaviour of the block, as seen at its ports
+    longint block_quiet_until;
+    longint block_answer_since;
+    longint block_answer_exit;
+    longint block_last_answer;
+    link_word_t block_exit_word;
+    int requests_in_answer;
+    longint recent_cycle[$];
+    int recent_kind[$];
+    link_word_t recent_word[$];
+    bit log_words;
+    logged_word_t word_log[$];
+
     // tallies
     int bad_words_sent;
     int bad_words_taken;
@@ -80,16 +110,27 @@ package rtr_link_peer_pkg;
     int restart_requests_seen;
     int restart_answers_seen;
     int other_words_seen;
+    int request_restarts;
+    longint request_restart_cycle;
     peer_event_t events[$];
 
     function new(string peer_name, int peer_port);
       name = peer_name;
       port = peer_port;
       timeout_cycles = 300;
+      configure_on_answer = -1;
       judge = 0;
       link_up = 1;
       was_up = 1;
       down_grace = 0;
+      block_reset = 0;
+      wire_delay = 0;
+      block_quiet_until = 0;
+      block_answer_since = -1;
+      block_answer_exit = -1;
+      block_last_answer = -1;
+      requests_in_answer = 0;
+      log_words = 0;
       clear_knobs();
       clear_tallies();
       cold_start(1);
@@ -108,6 +149,10 @@ package rtr_link_peer_pkg;
       deaf_flits = 0;
       rogue_flits = 0;
       rx_space = -1;
+      lose_answers = 0;
+      corrupt_answer = -1;
+      drop_answers = 0;
+      corrupt_answer_in = 0;
     endfunction
 
     function void clear_tallies();
@@ -128,6 +173,7 @@ package rtr_link_peer_pkg;
       restart_requests_seen = 0;
       restart_answers_seen = 0;
       other_words_seen = 0;
+      request_restarts = 0;
     endfunction
 
     // start both directions at sequence 0
@@ -156,6 +202,8 @@ package rtr_link_peer_pkg;
       state = LINK_RESTART;
       configured = is_configured;
       config_wait = 0;
+      restart_wait = 0;
+      answers_sent = 0;
       txq.delete();
       tx_open = 0;
       tx_discard = 0;
@@ -171,7 +219,9 @@ package rtr_link_peer_pkg;
       events.push_back(e);
     endfunction
 
-    // the neighbour node itself is reset: everything it holds is lost
+    // the neighbour node itself is reset: everything it holds is lost.
+    // Its configuration arrives wait_cycles later, or at configure_now()
+    // when wait_cycles is negative.
     function void own_reset(int wait_cycles);
       post(EV_RESTART, '0);
       if (rx_open)
@@ -179,10 +229,29 @@ package rtr_link_peer_pkg;
       foreach (txq[i])
         post(EV_DISCARD, txq[i]);
       cold_start(0);
-      config_wait = wait_cycles;
+      config_wait = wait_cycles > 0 ? wait_cycles : 0;
       if (wait_cycles == 0)
-        configured = 1;
+        configure_now();
       restarts++;
+    endfunction
+
+    // configuration arrives; restart words count only after the restart
+    // wait, which is the peer's own TIMEOUT unless wait_cycles is given
+    function void configure_now(int wait_cycles = -1);
+      configured = 1;
+      config_wait = 0;
+      restart_wait = wait_cycles >= 0 ? wait_cycles : timeout_cycles;
+    endfunction
+
+    // words already on the wire are lost
+    function void set_wire_delay(int cycles_each_way);
+      wire_delay = cycles_each_way;
+      wire_from_block.delete();
+      wire_to_block.delete();
+      for (int i = 0; i < wire_delay; i++) begin
+        wire_from_block.push_back('0);
+        wire_to_block.push_back('0);
+      end
     endfunction
 
     // a running unit takes a restart request
@@ -196,7 +265,10 @@ package rtr_link_peer_pkg;
       tx_open = 0;
       zero_sequences();
       state = LINK_ANSWER;
+      answers_sent = 0;
       restarts++;
+      request_restarts++;
+      request_restart_cycle = cycle;
     endfunction
 
     // queue access goes through methods: Verilator 5.046 loses wide queue
@@ -220,6 +292,14 @@ package rtr_link_peer_pkg;
       return state == LINK_RUNNING;
     endfunction
 
+    function int log_size();
+      return word_log.size();
+    endfunction
+
+    function logged_word_t log_entry(int index);
+      return word_log[index];
+    endfunction
+
     function int held_count();
       return held.size();
     endfunction
@@ -228,8 +308,9 @@ package rtr_link_peer_pkg;
       return txq.size() == 0 && held.size() == 0 && !tx_open;
     endfunction
 
-    function void go_running();
+    function void go_running(link_word_t w);
       state = LINK_RUNNING;
+      run_word = w;
     endfunction
 
     // checks on every word that the block drives
@@ -267,7 +348,9 @@ package rtr_link_peer_pkg;
       other_words_seen++;
       if (w.nack)
         nacks_seen++;
-      if (state != LINK_RUNNING || !link_up)
+      // a good word with a flit or an acknowledgement moves the peer from the
+      // answer state to running before it is handled
+      if (state == LINK_RESTART || !link_up)
         return;
 
       // sequence order, replays and the 256 limit
@@ -359,8 +442,8 @@ package rtr_link_peer_pkg;
     function void take_flit(logic [8:0] seq, flit_t flit);
       bit new_pass;
 
-      // a sequence below the previous one starts a new replay pass
-      new_pass = rx_any && ((rx_last_seq - seq) & 9'h1FF) inside {[1:256]};
+      // a sequence at or below the previous one starts a new replay pass
+      new_pass = rx_any && ((rx_last_seq - seq) & 9'h1FF) inside {[0:256]};
       rx_any = 1;
       rx_last_seq = seq;
       if (seq != rx_expected || rx_space == 0 || (!nack_out && chance(reject_pm))) begin
@@ -398,6 +481,14 @@ package rtr_link_peer_pkg;
       bad = w.crc !== word_crc(w) || (w.valid && w.ack_valid && w.nack);
       if (state == LINK_RUNNING && chance(rx_corrupt_pm))
         bad = 1;
+
+      // a restart answer corrupted on the wire so that its valid bit reads 1
+      if (!bad && state == LINK_RUNNING && corrupt_answer_in > 0 && !w.valid && w.ack_valid && w.nack &&
+          w.ack_seq[0]) begin
+        corrupt_answer_in--;
+        w.valid = 1;
+        bad = 1;
+      end
       if (bad) begin
         if (state == LINK_RUNNING)
           bad_words_taken++;
@@ -410,23 +501,26 @@ package rtr_link_peer_pkg;
       if (!w.valid && w.ack_valid && w.nack) begin
         case (state)
           LINK_RESTART:
-            if (configured)
+            if (configured && restart_wait == 0) begin
               state = LINK_ANSWER;
+              answers_sent = 0;
+            end
           LINK_ANSWER:
-            if (w.ack_seq[0])
-              go_running();
+            if (w.ack_seq[0] && !lose_answers)
+              go_running(w);
           default:
-            if (!w.ack_seq[0])
-              restart_from_request();
-            else
+            // a request waits while the cut marker has no room
+            if (w.ack_seq[0])
               ack_force = 1;
+            else if (!(rx_open && rx_space == 0))
+              restart_from_request();
         endcase
         return;
       end
       if (state == LINK_RESTART)
         return;
       if (state == LINK_ANSWER)
-        go_running();
+        go_running(w);
 
       if (w.nack)
         take_nack(w.ack_seq);
@@ -471,11 +565,22 @@ package rtr_link_peer_pkg;
         return seal(w);
       end
       if (state == LINK_ANSWER) begin
+        int index;
         w.ack_valid = 1;
         w.nack = 1;
         w.ack_seq = 9'd1;
-        repeat_allowed++;
-        return seal(w);
+        w = seal(w);
+        index = answers_sent++;
+
+        // answers lost on the wire, and one whose valid bit is flipped
+        if (index == corrupt_answer) begin
+          w.valid = 1;
+          bad_words_sent++;
+        end else if (drop_answers || (corrupt_answer > 0 && index > 0 && index < corrupt_answer))
+          w = '0;
+        else
+          repeat_allowed++;
+        return w;
       end
 
       // timeout replay
@@ -569,10 +674,115 @@ package rtr_link_peer_pkg;
       return w;
     endfunction
 
+    function int word_kind(link_word_t w);
+      if (word_idle(w))
+        return KIND_IDLE;
+      if (w.crc !== word_crc(w) || (w.valid && w.ack_valid && w.nack))
+        return KIND_BAD;
+      if (!w.valid && w.ack_valid && w.nack)
+        return w.ack_seq[0] ? KIND_ANSWER : KIND_REQUEST;
+      return KIND_OTHER;
+    endfunction
+
+    // Restart checks at the block's ports. from_block is what the block drove
+    // before this edge, to_block what it samples at the next one, so a word
+    // to the block can change its output two steps later at the earliest.
+    function void watch_block(link_word_t from_block, link_word_t to_block);
+      int kind_out;
+      int kind_in;
+      kind_out = word_kind(from_block);
+      kind_in = word_kind(to_block);
+      if (log_words) begin
+        logged_word_t entry;
+        entry.cycle = cycle;
+        if (kind_out != KIND_IDLE) begin
+          entry.to_block = 0;
+          entry.word = from_block;
+          word_log.push_back(entry);
+        end
+        if (kind_in != KIND_IDLE) begin
+          entry.to_block = 1;
+          entry.word = to_block;
+          word_log.push_back(entry);
+        end
+      end
+      if (!judge || block_reset || !link_up) begin
+        block_answer_since = -1;
+        recent_cycle.delete();
+        recent_kind.delete();
+        recent_word.delete();
+        return;
+      end
+
+      // step 1: nothing but requests until the restart wait can have ended
+      if (cycle < block_quiet_until && kind_out != KIND_IDLE && kind_out != KIND_REQUEST) begin
+        string what;
+        what = kind_out == KIND_ANSWER ? "a restart answer" : "a word other than a request";
+        fail($sformatf("link %s sends %s %0d cycles before its restart wait can end", name, what,
+                       block_quiet_until - cycle));
+        block_quiet_until = 0;
+      end
+
+      // Answer state: answers only, until an answer or a good word reaches the
+      // block. A new episode starts with the block's first answer, and a word
+      // that reached it after the restart word before that answer may
+      // already have ended it.
+      if (kind_out == KIND_ANSWER) begin
+        if (block_answer_since < 0 || (block_answer_exit >= 0 && cycle > block_answer_exit + 8)) begin
+          int entry;
+          block_answer_since = cycle;
+          block_answer_exit = -1;
+          requests_in_answer = 0;
+          entry = -1;
+          foreach (recent_cycle[i])
+            if (recent_cycle[i] <= cycle - 2 && (recent_kind[i] == KIND_REQUEST || recent_kind[i] == KIND_ANSWER))
+              entry = i;
+          if (entry >= 0)
+            for (int i = entry + 1; i < recent_cycle.size(); i++)
+              if (block_answer_exit < 0 && (recent_kind[i] == KIND_ANSWER || recent_kind[i] == KIND_OTHER)) begin
+                block_answer_exit = recent_cycle[i];
+                block_exit_word = recent_word[i];
+              end
+          if (configure_on_answer >= 0 && !configured) begin
+            configure_now(configure_on_answer);
+            configure_on_answer = -1;
+          end
+        end
+        block_last_answer = cycle;
+      end else if (kind_out != KIND_IDLE && block_answer_since >= 0 &&
+                   (block_answer_exit < 0 || cycle <= block_answer_exit + 1)) begin
+        string what;
+        what = kind_out == KIND_REQUEST ? "a restart request" : "a word other than an answer";
+        fail($sformatf("link %s sends %s in the restart answer state", name, what));
+        block_answer_since = -1;
+      end
+      if (block_answer_since >= 0 && block_answer_exit < 0) begin
+        if (kind_in == KIND_REQUEST && cycle >= block_answer_since - 1)
+          requests_in_answer++;
+        else if (kind_in == KIND_ANSWER || kind_in == KIND_OTHER) begin
+          block_answer_exit = cycle;
+          block_exit_word = to_block;
+        end
+      end
+
+      if (kind_in != KIND_IDLE) begin
+        recent_cycle.push_back(cycle);
+        recent_kind.push_back(kind_in);
+        recent_word.push_back(to_block);
+        if (recent_cycle.size() > 8) begin
+          void'(recent_cycle.pop_front());
+          void'(recent_kind.pop_front());
+          void'(recent_word.pop_front());
+        end
+      end
+    endfunction
+
     // one core_clk edge: din is what the block drove before it
     function link_word_t step(link_word_t din);
+      link_word_t from_block;
       link_word_t dout;
       bit rise;
+      from_block = din;
       rise = link_up && !was_up;
       if (!link_up && was_up)
         down_grace = 3;
@@ -583,12 +793,24 @@ package rtr_link_peer_pkg;
       if (config_wait > 0) begin
         config_wait--;
         if (config_wait == 0)
-          configured = 1;
+          configure_now();
+      end else if (restart_wait > 0)
+        restart_wait--;
+
+      // the wire keeps the order of its words
+      if (wire_delay > 0) begin
+        wire_from_block.push_back(din);
+        din = wire_from_block.pop_front();
       end
 
+      // words on the wire are lost while the link is down
       monitor(din);
-      if (!link_up)
+      if (!link_up) begin
+        if (wire_delay > 0)
+          set_wire_delay(wire_delay);
+        watch_block(from_block, '0);
         return '0;
+      end
       if (rise && state == LINK_RUNNING) begin
         if (held.size() > 0)
           replay_index = 0;
@@ -597,8 +819,13 @@ package rtr_link_peer_pkg;
         repeat_allowed++;
       end
       receive(din);
-      dout = transmit();
-      return damage(dout);
+      dout = damage(transmit());
+      if (wire_delay > 0) begin
+        wire_to_block.push_back(dout);
+        dout = wire_to_block.pop_front();
+      end
+      watch_block(from_block, dout);
+      return dout;
     endfunction
   endclass
 

@@ -337,11 +337,12 @@ package rtr_mesh_pkg;
         feed_gap[port]--;
         return;
       end
-      if (local_limit > 0 && p.local_bound && !p.ack_class) begin
+      // Pace packets for the local output at their heads only. A packet held
+      // after its head can keep loc_out, or flits that wait for it, forever.
+      if (local_limit > 0 && p.local_bound && !p.ack_class && feed_index[port] == 0) begin
         if (local_pending() >= local_limit)
           return;
-        if (feed_index[port] == 0)
-          p.paced = !surely_stored(p);
+        p.paced = !surely_stored(p);
       end
 
       // carry an owed release acknowledgement in a head to the block

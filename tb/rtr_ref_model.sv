@@ -9,6 +9,12 @@ package rtr_ref_model_pkg;
     int seq;
   } release_note_t;
 
+  typedef struct packed {
+    longint cycle;
+    int dest;
+    int seq;
+  } release_log_t;
+
   class ref_model;
     tb_packet by_id[int];
     int next_id;
@@ -27,6 +33,8 @@ package rtr_ref_model_pkg;
     int ack_packets;
     int ack_packets_in_window;
     longint last_ack_packet_cycle[32];
+    release_log_t ack_packet_log[$];
+    int repeated_acks;
 
     bit restarted_since_reset[4];
 
@@ -66,6 +74,7 @@ package rtr_ref_model_pkg;
       stamp_check = 1;
       ack_packets = 0;
       ack_packets_in_window = 0;
+      repeated_acks = 0;
       counting = 0;
       paced_out = 0;
       inject_stopped = 0;
@@ -353,8 +362,15 @@ package rtr_ref_model_pkg;
       span = seq_ahead(release_next[dest], ack_next[dest]);
       step = seq_ahead(seq + 1, ack_next[dest]);
 
-      // a head stamped before an acknowledgement packet may leave after it
-      if (step == 0 || step > 2048)
+      // a head stamped before an acknowledgement packet may leave after it,
+      // but a release is acknowledged only once
+      if (step == 0) begin
+        repeated_acks++;
+        fail($sformatf("acknowledgement %0d to node %0d sent again in %s", seq, dest,
+                       from_packet ? "an acknowledgement packet" : "a head"));
+        return;
+      end
+      if (step > 2048)
         return;
       if (step > span) begin
         fail($sformatf("acknowledgement %0d to node %0d, which has released only up to %0d", seq, dest,
@@ -390,6 +406,13 @@ package rtr_ref_model_pkg;
       if (counting)
         ack_packets_in_window++;
       last_ack_packet_cycle[dest] = cycle;
+      begin
+        release_log_t entry;
+        entry.cycle = cycle;
+        entry.dest = dest;
+        entry.seq = f_ack_seq(f);
+        ack_packet_log.push_back(entry);
+      end
       home_release(dest, f_ack_seq(f), 1);
     endfunction
 

@@ -61,6 +61,19 @@ package rtr_tb_pkg;
     logic [15:0]  crc;
   } link_word_t;
 
+  // link word kinds as a port sees them
+  localparam int KIND_IDLE = 0;
+  localparam int KIND_REQUEST = 1;
+  localparam int KIND_ANSWER = 2;
+  localparam int KIND_OTHER = 3;
+  localparam int KIND_BAD = 4;
+
+  typedef struct packed {
+    longint       cycle;
+    bit           to_block;
+    link_word_t   word;
+  } logged_word_t;
+
   // what a peer hands to the scoreboard
   localparam int EV_FLIT = 0;       // flit accepted from the block
   localparam int EV_SENT = 1;       // new flit sent to the block for the first time

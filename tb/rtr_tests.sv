@@ -202,6 +202,90 @@ package rtr_tests_pkg;
       cycles(4);
     endtask
 
+    function automatic void count_restarts(output int counts[4]);
+      for (int p = 0; p < 4; p++)
+        counts[p] = peers[p].restarts;
+    endfunction
+
+    // every peer has restarted since the counts were taken
+    task automatic wait_restarted(int counts[4], string what);
+      int n;
+      n = 0;
+      for (int p = 0; p < 4; p++)
+        while (peers[p].restarts == counts[p]) begin
+          cycles(1);
+          n++;
+          if (n > 3000) begin
+            fail($sformatf("%s: link %s never restarted", what, port_name(p)));
+            finish_run();
+          end
+        end
+    endtask
+
+    task automatic wait_peer_running(link_peer peer, string what);
+      int n;
+      n = 0;
+      while (!peer.running()) begin
+        cycles(1);
+        n++;
+        if (n > 3000) begin
+          fail($sformatf("%s: the peer on link %s never runs", what, peer.name));
+          finish_run();
+        end
+      end
+    endtask
+
+    function automatic bit nack_only(link_word_t w, int ack_seq);
+      return !w.valid && !w.ack_valid && w.nack && w.ack_seq == 9'(ack_seq);
+    endfunction
+
+    // one packet each way over a link after its restart, with no nack in either direction
+    task automatic first_flits(int port, string what);
+      tb_packet into_block;
+      tb_packet out_of_block;
+      int nacks_seen;
+      int nacks_sent;
+      nacks_seen = peers[port].nacks_seen;
+      nacks_sent = peers[port].nacks_sent;
+      case (port)
+        PORT_N: begin
+          into_block = transit_now(PORT_N, 27, 4, 3);
+          out_of_block = transit_now(PORT_S, 2, 27, 3);
+        end
+        PORT_S: begin
+          into_block = transit_now(PORT_S, 2, 27, 3);
+          out_of_block = transit_now(PORT_N, 27, 4, 3);
+        end
+        PORT_E: begin
+          into_block = transit_now(PORT_E, 13, 8, 3);
+          out_of_block = transit_now(PORT_W, 8, 13, 3);
+        end
+        default: begin
+          into_block = transit_now(PORT_W, 8, 13, 3);
+          out_of_block = transit_now(PORT_E, 13, 8, 3);
+        end
+      endcase
+      wait_done(into_block, what);
+      wait_done(out_of_block, what);
+      if (peers[port].nacks_seen != nacks_seen || peers[port].nacks_sent != nacks_sent)
+        fail($sformatf("%s: the first flits on link %s were negatively acknowledged", what, port_name(port)));
+    endtask
+
+    // every flit of a port's queue has been sent and acknowledged
+    task automatic wait_link_quiet(int port, string what);
+      int n;
+      n = 0;
+      while (mesh.port_queue[port].size() > 0 || mesh.feed[port] != null || peers[port].queued() > 0 ||
+             peers[port].held_count() > 0) begin
+        cycles(1);
+        n++;
+        if (n > 2000) begin
+          fail($sformatf("%s: link %s never drains", what, port_name(port)));
+          finish_run();
+        end
+      end
+    endtask
+
     task automatic wait_running(string what = "link restart");
       int n;
       logic [31:0] status;
@@ -643,6 +727,216 @@ package rtr_tests_pkg;
       check_counters("idle");
     endtask
 
+    // a host packet to node 9 holds the west output after two flits
+    task automatic hold_west(output tb_packet blocker);
+      int n;
+      host.hold_index = 2;
+      blocker = host.make_packet(9, 4);
+      host.add(blocker);
+      n = 0;
+      while (!(host.holding && peers[PORT_W].rx_open)) begin
+        cycles(1);
+        n++;
+        if (n > 1000) begin
+          fail("the host packet to node 9 never took the west output");
+          finish_run();
+        end
+      end
+      cycles(10);
+    endtask
+
+    // a packet from the south input holds the north output after two flits
+    task automatic hold_north(output tb_packet blocker);
+      int n;
+      blocker = mesh.transit(PORT_S, 3, 19, 4, 0);
+      blocker.in_port = PORT_S;
+      peers[PORT_S].push_flit(blocker.flits[0]);
+      peers[PORT_S].push_flit(blocker.flits[1]);
+      n = 0;
+      while (!peers[PORT_N].rx_open) begin
+        cycles(1);
+        n++;
+        if (n > 1000) begin
+          fail("the packet from the south input never took the north output");
+          finish_run();
+        end
+      end
+      cycles(10);
+    endtask
+
+    // the east neighbour (node 12) is reset; returns the block's answer count before it
+    function automatic int reset_east();
+      int answers;
+      answers = peers[PORT_E].restart_answers_seen;
+      peers[PORT_E].own_reset(20);
+      mesh.node_reset(node_at(HOME_X + 1, HOME_Y));
+      return answers;
+    endfunction
+
+    // the block answers the east peer within limit cycles
+    task automatic wait_east_answer(int answers, int limit, string what);
+      int n;
+      n = 0;
+      while (peers[PORT_E].restart_answers_seen == answers) begin
+        cycles(1);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("%s: link e did not answer within %0d cycles", what, limit));
+          return;
+        end
+      end
+      note($sformatf("%s: link e answered after %0d cycles", what, n));
+    endtask
+
+    // Case link_cut_marker_full_channel. A host packet holds the west output.
+    // Channel 0 of the east input takes a two-flit packet, channel 1 another,
+    // and channel 0 then the head and first body of a four-flit packet, which
+    // fills it. The east neighbour is reset, and the block must leave its
+    // requests unanswered until the west output drains channel 0.
+    task automatic case_cut_marker_full_channel();
+      link_peer east;
+      tb_packet blocker;
+      tb_packet first;
+      tb_packet second;
+      tb_packet cut;
+      tb_packet after;
+      int answers;
+      int nacks;
+      int n;
+      east = peers[PORT_E];
+      note("case link_cut_marker_full_channel: channel 0 of link e is full when the east neighbour resets");
+      clear_counters();
+      hold_west(blocker);
+      nacks = east.nacks_seen;
+      first = transit_now(PORT_E, 13, 8, 2);
+      second = transit_now(PORT_E, 14, 9, 2);
+      cut = transit_now(PORT_E, 15, 8, 4);
+      n = 0;
+      while (!(east.nacks_seen > nacks && east.held_count() == 2 && east.queued() == 0 && mesh.feed[PORT_E] == null)) begin
+        cycles(1);
+        n++;
+        if (n > 1000) begin
+          fail("case link_cut_marker_full_channel: channel 0 of link e did not fill");
+          finish_run();
+        end
+      end
+
+      // requests while channel 0 is full stay unanswered
+      answers = reset_east();
+      cycles(200);
+      if (east.restart_answers_seen != answers)
+        fail("case link_cut_marker_full_channel: link e answered a restart request while the cut packet's channel was full");
+      if (first.seen != 0 || second.seen != 0 || cut.seen != 0)
+        fail("case link_cut_marker_full_channel: flits of link e left while the west output was held");
+
+      // the west output drains channel 0, and the marker follows the cut packet
+      host.hold_index = -1;
+      wait_east_answer(answers, 40, "cut marker with a full channel");
+      wait_running("cut marker with a full channel");
+      wait_done(blocker, "cut marker with a full channel");
+      wait_done(first, "cut marker with a full channel");
+      wait_done(second, "cut marker with a full channel");
+      wait_done(cut, "cut marker with a full channel");
+      if (!cut.cut || first.cut || second.cut)
+        fail("case link_cut_marker_full_channel: the wrong packets were closed by a cut marker");
+
+      // the west output is free again
+      after = host.make_packet(9, 2);
+      host.add(after);
+      first_flits(PORT_E, "cut marker with a full channel");
+      wait_done(after, "cut marker with a full channel");
+      command(CMD_CLEAR_NODE | 32'(node_at(HOME_X + 1, HOME_Y)));
+      sb.clear_node(node_at(HOME_X + 1, HOME_Y));
+      drain("cut marker with a full channel");
+      check_counters("cut marker with a full channel");
+    endtask
+
+    // Case link_two_cut_markers. The west output is held by a host packet
+    // and the north output by a packet from the south input. The east input
+    // has a one-flit packet for the west output in channel 0 and one for the
+    // north output in channel 1. A first neighbour reset cuts a packet in
+    // channel 0, whose marker still fits and fills the channel. The next
+    // packet goes to channel 1 and fills it, and a second reset cuts it. The
+    // north output drains first, then the west output.
+    task automatic case_two_cut_markers();
+      link_peer east;
+      tb_packet west_blocker;
+      tb_packet north_blocker;
+      tb_packet first;
+      tb_packet second;
+      tb_packet cut_first;
+      tb_packet cut_second;
+      int answers;
+      int nacks;
+      int n;
+      east = peers[PORT_E];
+      note("case link_two_cut_markers: cut packets in both channels of link e");
+      clear_counters();
+      hold_west(west_blocker);
+      hold_north(north_blocker);
+      first = transit_now(PORT_E, 13, 8, 1);
+      second = transit_now(PORT_E, 13, 27, 1);
+      wait_link_quiet(PORT_E, "two cut markers");
+      cut_first = mesh.transit(PORT_E, 14, 8, 4, 0);
+      cut_first.in_port = PORT_E;
+      east.push_flit(cut_first.flits[0]);
+      east.push_flit(cut_first.flits[1]);
+      wait_link_quiet(PORT_E, "two cut markers");
+
+      // first reset: the marker fits in channel 0 at once
+      answers = reset_east();
+      wait_east_answer(answers, 20, "first cut");
+      wait_peer_running(east, "first cut");
+      cycles(20);
+
+      // the next packet finds channel 0 full and fills channel 1
+      nacks = east.nacks_seen;
+      cut_second = transit_now(PORT_E, 15, 27, 4);
+      n = 0;
+      while (!(east.nacks_seen > nacks && east.held_count() == 1 && east.queued() == 0 && mesh.feed[PORT_E] == null)) begin
+        cycles(1);
+        n++;
+        if (n > 1000) begin
+          fail("case link_two_cut_markers: channel 1 of link e did not fill");
+          finish_run();
+        end
+      end
+      if (cut_second.sent != 4)
+        fail($sformatf("case link_two_cut_markers: %0d flits of the second packet sent", cut_second.sent));
+
+      // second reset: channel 1 is full, so the requests wait
+      answers = reset_east();
+      cycles(200);
+      if (east.restart_answers_seen != answers)
+        fail("case link_two_cut_markers: link e answered a restart request while the cut packet's channel was full");
+
+      // the north output drains channel 1 first
+      peers[PORT_S].push_flit(north_blocker.flits[2]);
+      peers[PORT_S].push_flit(north_blocker.flits[3]);
+      wait_east_answer(answers, 40, "second cut");
+      wait_done(north_blocker, "two cut markers");
+      wait_done(second, "two cut markers");
+      wait_done(cut_second, "two cut markers");
+      cycles(50);
+      if (first.seen != 0 || cut_first.seen != 0)
+        fail("case link_two_cut_markers: channel 0 moved while the west output was held");
+
+      // then the west output drains channel 0
+      host.hold_index = -1;
+      wait_running("two cut markers");
+      wait_done(west_blocker, "two cut markers");
+      wait_done(first, "two cut markers");
+      wait_done(cut_first, "two cut markers");
+      if (!cut_first.cut || !cut_second.cut || first.cut || second.cut)
+        fail("case link_two_cut_markers: the wrong packets were closed by a cut marker");
+      first_flits(PORT_E, "two cut markers");
+      void'(transit_now(PORT_E, 13, 27, 4));
+      command(CMD_CLEAR_NODE | 32'(node_at(HOME_X + 1, HOME_Y)));
+      sb.clear_node(node_at(HOME_X + 1, HOME_Y));
+      drain("two cut markers");
+      check_counters("two cut markers");
+    endtask
+
     task automatic test_retry();
       tb_packet p;
       logic [31:0] v;
@@ -775,11 +1069,236 @@ package rtr_tests_pkg;
       foreach (peers[l])
         peers[l].timeout_cycles = 300;
       check_counters("retry");
+
+      case_cut_marker_full_channel();
+      case_two_cut_markers();
+    endtask
+
+    task automatic wait_loc_out_valid(string what);
+      int n;
+      n = 0;
+      while (host.last_valid !== 1'b1) begin
+        cycles(1);
+        n++;
+        if (n > 500) begin
+          fail($sformatf("%s: nothing reached loc_out", what));
+          finish_run();
+        end
+      end
+    endtask
+
+    task automatic wait_taken(longint count, string what);
+      int n;
+      n = 0;
+      while (host.flits_taken < count) begin
+        cycles(1);
+        n++;
+        if (n > 500) begin
+          fail($sformatf("%s: the host took %0d of %0d flits", what, host.flits_taken, count));
+          finish_run();
+        end
+      end
+    endtask
+
+    // Case reorder_ack_request_stale. Node 9 sends two one-flit packets and
+    // gets nothing back but acknowledgements, so the first release waits for
+    // the 64-cycle timer. Rounds step the second release across the cycle in
+    // which the timer raises the acknowledgement packet request: by the
+    // arrival of the second packet with the host ready, with the local port
+    // busy in a host packet to node 13 meanwhile, and with the host holding
+    // the first packet at loc_out. Other rounds offer a host head to node 9
+    // near the timer instead, which takes the debt. The cycle in which the
+    // local port takes the request is not seen at the ports, so the rounds
+    // with the busy local port carry the check: there the request waits for
+    // the end of the host packet, long after the second release.
+    task automatic case_ack_request_stale();
+      int source;
+      int variant;
+      int step;
+      source = 9;
+      note("case reorder_ack_request_stale: a second release while the acknowledgement packet request waits");
+      host.ready_pm = 1000;
+      host.stall_max = 0;
+      for (int round = 0; round < 54; round++) begin
+        tb_packet first;
+        tb_packet second;
+        tb_packet busy;
+        tb_packet head;
+        longint start;
+        longint base;
+        variant = round < 27 ? 0 : (round < 40 ? 1 : (round < 45 ? 2 : 3));
+        step = round - (variant == 0 ? 0 : (variant == 1 ? 27 : (variant == 2 ? 40 : 45)));
+        wait_window(source);
+        cycles(10);
+        start = cycle;
+        second = null;
+        head = null;
+        busy = null;
+
+        // the first release: when the host takes the packet, or when it reaches loc_out
+        if (variant == 3)
+          host.take_limit = host.flits_taken;
+        first = home_now(PORT_W, source, 1);
+        if (variant == 3) begin
+          wait_loc_out_valid("acknowledgement request");
+          base = cycle;
+        end else begin
+          wait_done(first, "acknowledgement request");
+          base = first.done_cycle;
+        end
+
+        case (variant)
+          0: begin
+            while (cycle < base + 45 + step)
+              cycles(1);
+            second = home_now(PORT_W, source, 1);
+          end
+          1: begin
+            // an acknowledgement packet waits for the end of the host packet
+            sb.ack_timing = 0;
+            while (cycle < base + 40)
+              cycles(1);
+            host.hold_index = 1;
+            busy = host.make_packet(13, 4);
+            host.add(busy);
+            while (cycle < base + 50 + step)
+              cycles(1);
+            second = home_now(PORT_W, source, 1);
+            while (cycle < base + 100)
+              cycles(1);
+            host.hold_index = -1;
+          end
+          2: begin
+            while (cycle < base + 60 + step)
+              cycles(1);
+            head = host.make_packet(source, 1);
+            host.add(head);
+          end
+          default: begin
+            while (cycle < base + 46)
+              cycles(1);
+            second = home_now(PORT_W, source, 1);
+            while (cycle < base + 58 + step)
+              cycles(1);
+            host.take_limit = -1;
+          end
+        endcase
+        if (second != null)
+          wait_done(second, "acknowledgement request");
+        if (busy != null) begin
+          wait_done(busy, "acknowledgement request");
+          cycles(20);
+          sb.ack_timing = 1;
+        end
+        if (head != null)
+          wait_done(head, "acknowledgement request");
+
+        // an acknowledgement packet for the first release alone leaves before the second release
+        if (second != null)
+          foreach (sb.ack_packet_log[i])
+            if (sb.ack_packet_log[i].cycle > start && sb.ack_packet_log[i].dest == source &&
+                sb.ack_packet_log[i].seq == first.seq && sb.ack_packet_log[i].cycle > second.first_exit_cycle + 12)
+              fail($sformatf("case reorder_ack_request_stale: acknowledgement packet %0d to node %0d leaves %0d cycles after packet %0d reached loc_out",
+                             first.seq, source, sb.ack_packet_log[i].cycle - second.first_exit_cycle, second.seq));
+        wait_window(source);
+      end
+      note($sformatf("case reorder_ack_request_stale: 54 rounds, %0d acknowledgement packets so far in the run",
+                     sb.ack_packet_log.size()));
+      drain("acknowledgement request");
+      check_counters("acknowledgement request");
+    endtask
+
+    // Case reorder_release_host_stall. Packet 1 of a source is stored, packet
+    // 0 bypasses to loc_out, and the host stops after taking stall_at flits
+    // for 1, 4 or 7 cycles, with packets of two and four flits. Then rounds
+    // of four-flit packets from two sources, where a stored packet's last
+    // flits are written as the packet before it ends and the other source's
+    // packets are written while the first one's are read.
+    task automatic case_release_host_stall();
+      int source;
+      int stall_cycles[3] = '{1, 4, 7};
+      int lengths[$];
+      int stall_ats[$];
+      int stalls[$];
+      note("case reorder_release_host_stall: stored release while the host stalls");
+      source = 17;
+      host.ready_pm = 1000;
+      host.stall_max = 0;
+      for (int length = 2; length <= 4; length += 2)
+        for (int stall_at = 1; stall_at <= length; stall_at++)
+          foreach (stall_cycles[k]) begin
+            lengths.push_back(length);
+            stall_ats.push_back(stall_at);
+            stalls.push_back(stall_cycles[k]);
+          end
+      for (int round = 0; round < lengths.size(); round++) begin
+        tb_packet batch[2];
+        longint limit;
+        int length;
+        int stall_at;
+        length = lengths[round];
+        stall_at = stall_ats[round];
+        wait_window(source);
+        for (int i = 0; i < 2; i++) begin
+          batch[i] = mesh.stamp_home(source, length);
+          void'(mesh.source_unsent[source].pop_back());
+        end
+        mesh.send(PORT_N, batch[1]);
+        while (batch[1].sent < length)
+          cycles(1);
+        cycles(12);
+        limit = host.flits_taken + stall_at;
+        host.take_limit = limit;
+        mesh.send(PORT_W, batch[0]);
+        wait_taken(limit, "release with the host stalled");
+        cycles(stalls[round]);
+        host.take_limit = -1;
+        wait_done(batch[1], "release with the host stalled");
+      end
+      drain("release with the host stalled");
+
+      note("case reorder_release_host_stall: four-flit packets against bank writes");
+      host.ready_pm = 700;
+      host.stall_max = 3;
+      for (int offset = 0; offset < 12; offset++) begin
+        tb_packet a[4];
+        tb_packet b[4];
+        int source_a;
+        int source_b;
+        source_a = offset % 2 ? 25 : 16;
+        source_b = offset % 2 ? 5 : 4;
+        wait_window(source_a);
+        wait_window(source_b);
+        for (int i = 0; i < 4; i++) begin
+          a[i] = mesh.stamp_home(source_a, 4);
+          void'(mesh.source_unsent[source_a].pop_back());
+          b[i] = mesh.stamp_home(source_b, 4);
+          void'(mesh.source_unsent[source_b].pop_back());
+        end
+        mesh.send(PORT_N, a[1]);
+        mesh.send(PORT_N, a[2]);
+        cycles(offset);
+        mesh.send(PORT_W, a[0]);
+        mesh.send(PORT_E, b[1]);
+        mesh.send(PORT_S, b[2]);
+        mesh.send(PORT_E, b[3]);
+        mesh.send(PORT_W, a[3]);
+        cycles(20 + offset);
+        mesh.send(PORT_S, b[0]);
+        for (int i = 0; i < 4; i++) begin
+          wait_done(a[i], "four-flit release");
+          wait_done(b[i], "four-flit release");
+        end
+      end
+      host.ready_pm = 1000;
+      host.stall_max = 0;
+      drain("four-flit release");
+      check_counters("release with the host stalled");
     endtask
 
     task automatic test_reorder();
       tb_packet batch[4];
-      max_cycles = 26000;
+      max_cycles = 45000;
       power_up();
       configure();
       sb.ack_timing = 1;
@@ -860,6 +1379,9 @@ package rtr_tests_pkg;
       note($sformatf("reorder: %0d flits ejected, %0d packets sent ahead of an earlier one", host.flits_taken,
                      mesh.out_of_order_sends));
       check_counters("reorder");
+
+      case_ack_request_stale();
+      case_release_host_stall();
     endtask
 
     task automatic test_credits();
@@ -958,6 +1480,169 @@ package rtr_tests_pkg;
       check_counters("credits");
     endtask
 
+    // counters of the block start again at a core reset
+    function automatic void forget_link_counts();
+      sb.clear_counts();
+      for (int p = 0; p < 4; p++) begin
+        peers[p].bad_words_sent = 0;
+        peers[p].nacks_seen = 0;
+        peers[p].nacks_delivered = 0;
+        peers[p].replay_episodes = 0;
+        peers[p].rise_episodes = 0;
+      end
+    endfunction
+
+    // the block sends nothing but restart requests for TIMEOUT cycles after
+    // its configuration, which arrives after this cycle
+    function automatic void quiet_links(int timeout_value);
+      for (int p = 0; p < 4; p++)
+        peers[p].block_quiet_until = cycle + timeout_value;
+    endfunction
+
+    task automatic wait_config_valid(string what);
+      logic [31:0] status;
+      int n;
+      n = 0;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (status[0] === 1'b0 && status[16] === 1'b1)
+          break;
+        n++;
+        if (n > 100) begin
+          fail($sformatf("%s: CONFIG_VALID never reached the core", what));
+          finish_run();
+        end
+      end
+    endtask
+
+    // Case link_stale_restart_answer. The east link gets a wire of 100 cycles
+    // each way. At power-up the east peer answers the block's requests long
+    // before the block's restart wait ends; the block then runs on one of the
+    // answers and sends the head of a host packet, and it is reset as soon as
+    // the head has left. The peer's last answers and its acknowledgement of
+    // the head reach the block after its new configuration.
+    task automatic case_stale_restart_answer();
+      link_peer east;
+      tb_packet cut_packet;
+      tb_packet stale_packet;
+      logged_word_t entry;
+      longint release_cycle;
+      longint config_cycle;
+      int restart_counts[4];
+      int scanned;
+      int n;
+      int answers;
+      int others;
+      int request_restarts;
+      int timeout_value;
+      bit head_out;
+      east = peers[PORT_E];
+      timeout_value = 32'h200;
+      note("case link_stale_restart_answer: power-up over a wire of 100 cycles on link e");
+      east.set_wire_delay(100);
+      east.log_words = 1;
+      power_up();
+
+      // a host head for link e, with the rest of its packet held back
+      host.hold_index = 1;
+      cut_packet = host.make_packet(13, 4);
+      host.add(cut_packet);
+      reg_write(REG_NODE, NODE_VALUE);
+      reg_write(REG_TIMEOUT, 32'(timeout_value));
+      reg_write(REG_CTRL, 32'h1);
+      host.judge = 1;
+
+      // wait for the head on link e
+      scanned = 0;
+      head_out = 0;
+      n = 0;
+      while (!head_out) begin
+        cycles(1);
+        while (scanned < east.log_size()) begin
+          entry = east.log_entry(scanned);
+          if (!entry.to_block && entry.word.valid)
+            head_out = 1;
+          scanned++;
+        end
+        n++;
+        if (n > 3000) begin
+          fail("case link_stale_restart_answer: the head never left on link e");
+          finish_run();
+        end
+      end
+      note("case link_stale_restart_answer: head sent on link e, core reset");
+
+      // the peer sends a packet of its own once it runs, after its acknowledgement
+      stale_packet = mesh.stamp_home(12, 2);
+      void'(mesh.source_unsent[12].pop_back());
+      stale_packet.in_port = PORT_E;
+      east.push_flit(stale_packet.flits[0]);
+      east.push_flit(stale_packet.flits[1]);
+      request_restarts = east.request_restarts;
+
+      // reset and configure while the peer's answers are on the wire
+      #0.31;
+      set_core_reset(0);
+      host.judge = 0;
+      cycles(6);
+      sb.core_reset();
+      mesh.forget_home();
+      forget_link_counts();
+      host.abandon();
+      host.hold_index = -1;
+      cycles(14);
+      count_restarts(restart_counts);
+      @(core_tick);
+      #0.2;
+      set_core_reset(1);
+      release_cycle = cycle;
+      quiet_links(timeout_value);
+      cycles(3);
+      host.judge = 1;
+      wait_config_valid("stale restart answer");
+      config_cycle = cycle;
+      wait_restarted(restart_counts, "stale restart answer");
+      wait_running("stale restart answer");
+
+      // words that the peer sent before it restarted, and that reached the
+      // block between its configuration and the end of its wait
+      answers = 0;
+      others = 0;
+      for (int i = 0; i < east.log_size(); i++) begin
+        entry = east.log_entry(i);
+        if (entry.to_block && entry.cycle > config_cycle && entry.cycle < release_cycle + timeout_value &&
+            entry.cycle < east.request_restart_cycle + 100) begin
+          if (east.word_kind(entry.word) == KIND_ANSWER)
+            answers++;
+          else if (east.word_kind(entry.word) == KIND_OTHER)
+            others++;
+        end
+      end
+      note($sformatf("case link_stale_restart_answer: CONFIG_VALID read back %0d cycles after the release, then %0d stale answers and %0d stale acknowledgement or flit words reached the block",
+                     config_cycle - release_cycle, answers, others));
+      if (answers == 0 || others == 0)
+        fail("case link_stale_restart_answer: no stale answer and acknowledgement reached the configured block");
+      if (east.request_restarts == request_restarts)
+        fail("case link_stale_restart_answer: the east peer never restarted on a request");
+      if (!cut_packet.cut)
+        fail("case link_stale_restart_answer: the packet of the head was not closed by the east peer");
+      if (stale_packet.seen != 0)
+        fail("case link_stale_restart_answer: a flit that the east peer sent before the restart was delivered");
+      east.log_words = 0;
+      east.word_log.delete();
+
+      // the other nodes clear their entries for the block once the cut packet has reached them
+      mesh.forget_home();
+
+      first_flits(PORT_E, "stale restart answer");
+      drain("stale restart answer");
+      check_counters("stale restart answer");
+
+      // words on the wire are idle by now
+      cycles(250);
+      east.set_wire_delay(0);
+    endtask
+
     task automatic test_core_reset();
       int tag;
       int requests[4];
@@ -966,9 +1651,9 @@ package rtr_tests_pkg;
       int stale_sources[3] = '{8, 12, 2};
       tb_packet cut_packet;
       tb_packet host_packet;
-      max_cycles = 26000;
-      power_up();
-      configure();
+      link_peer north;
+      max_cycles = 34000;
+      case_stale_restart_answer();
 
       // traffic everywhere, then link n goes idle
       note("core reset: traffic");
@@ -1007,11 +1692,22 @@ package rtr_tests_pkg;
         stale.push_back(p);
       end
 
+      // Case link_request_in_answer_state: the north neighbour is reset with
+      // the block and gets its configuration four cycles after the block's
+      // first answer, so both ends exchange requests over a wire of 10 cycles
+      // and the block meets requests in the answer state.
+      north = peers[PORT_N];
+      north.set_wire_delay(10);
+
       // core reset in mid-traffic
       note("core reset: asserted");
+      note("case link_request_in_answer_state: the north neighbour is reset with the block");
       #0.31;
       set_core_reset(0);
       host.judge = 0;
+      north.own_reset(-1);
+      north.configure_on_answer = 4;
+      mesh.node_reset(node_at(HOME_X, HOME_Y + 1));
       cycles(6);
       sb.core_reset();
       sb.inject_stopped = 1;
@@ -1059,8 +1755,17 @@ package rtr_tests_pkg;
 
       // recovery: configure with INJECT_STOP, drain, clear, resume
       note("core reset: recovery");
+      quiet_links(32'h200);
       reg_write(REG_CTRL, 32'h3);
       wait_running("core reset");
+
+      note($sformatf("case link_request_in_answer_state: %0d requests reached link n in the answer state",
+                     north.requests_in_answer));
+      if (north.requests_in_answer == 0)
+        fail("case link_request_in_answer_state: no request reached link n in the answer state");
+      if (north.block_answer_exit < 0 || north.block_last_answer > north.block_answer_exit + 8)
+        fail("case link_request_in_answer_state: link n did not run on the peer's answer");
+      first_flits(PORT_N, "request in the answer state");
       mesh.send(PORT_W, stale[0]);
       mesh.send(PORT_E, stale[1]);
       mesh.send(PORT_S, stale[2]);
@@ -1201,6 +1906,7 @@ package rtr_tests_pkg;
       int rounds;
       int injects;
       int last_stop;
+      int restart_counts[4];
       max_cycles = 40000;
       power_up();
 
@@ -1470,10 +2176,12 @@ package rtr_tests_pkg;
           fail($sformatf("TIMEOUT written in core reset reads %h", ahb.rdata[tag]));
       end
       cycles(4);
+      count_restarts(restart_counts);
       #0.2;
       set_core_reset(1);
       cycles(3);
       host.judge = 1;
+      wait_restarted(restart_counts, "regs core reset");
       wait_running("regs core reset");
       reg_write(REG_TIMEOUT, 32'h200);
       clear_counters();
@@ -1482,6 +2190,94 @@ package rtr_tests_pkg;
       stop_traffic();
       drain("regs");
       check_counters("regs");
+    endtask
+
+    // Case link_nack_in_answer_state with the block running. The south
+    // neighbour is reset. Its peer loses the block's answers once it is in
+    // the answer state, and of its own answers the first reaches the block,
+    // the next two are lost and the fourth arrives with its valid bit flipped.
+    task automatic case_nack_from_running_block();
+      link_peer south;
+      link_word_t w;
+      logic [31:0] v;
+      south = peers[PORT_S];
+      note("case link_nack_in_answer_state: corrupted answer to the running block on link s");
+      clear_counters();
+      south.lose_answers = 1;
+      south.corrupt_answer = 3;
+      south.own_reset(20);
+      mesh.node_reset(node_at(HOME_X, HOME_Y - 1));
+      wait_peer_running(south, "nack in the answer state");
+      south.lose_answers = 0;
+      south.corrupt_answer = -1;
+      wait_running("nack in the answer state");
+
+      // the peer ran on the block's negative acknowledgement
+      w = south.run_word;
+      if (!nack_only(w, 0))
+        fail($sformatf("case link_nack_in_answer_state: the south peer left the answer state on valid %0d ack_valid %0d nack %0d ack_seq %0d",
+                       w.valid, w.ack_valid, w.nack, w.ack_seq));
+      if (south.held_count() != 0 || south.replay_index >= 0)
+        fail("case link_nack_in_answer_state: the south peer holds or replays flits after the restart");
+      reg_read(link_counter(PORT_S, 0), v);
+      if (v !== 32'h1)
+        fail($sformatf("case link_nack_in_answer_state: CRC_ERRORS of link s is %0d, expected 1", v));
+      reg_read(link_counter(PORT_S, 1), v);
+      if (v !== 32'h1)
+        fail($sformatf("case link_nack_in_answer_state: NACKS of link s is %0d, expected 1", v));
+      first_flits(PORT_S, "nack in the answer state");
+      command(CMD_CLEAR_NODE | 32'(node_at(HOME_X, HOME_Y - 1)));
+      sb.clear_node(node_at(HOME_X, HOME_Y - 1));
+      drain("nack in the answer state");
+      check_counters("nack in the answer state");
+    endtask
+
+    // Case link_nack_in_answer_state with the block in the answer state. The
+    // north neighbour is reset and its answers are lost on the way to the
+    // block. Once it runs, it takes the next answer from the block as a flit
+    // with a bad CRC, so the first word to reach the block is a negative
+    // acknowledgement with ack_seq 0.
+    task automatic case_nack_to_answering_block();
+      link_peer north;
+      link_word_t w;
+      logic [31:0] v;
+      north = peers[PORT_N];
+      note("case link_nack_in_answer_state: negative acknowledgement to the answering block on link n");
+      clear_counters();
+      north.drop_answers = 1;
+      north.corrupt_answer_in = 1;
+      north.own_reset(20);
+      mesh.node_reset(node_at(HOME_X, HOME_Y + 1));
+      wait_peer_running(north, "nack to the answer state");
+      north.drop_answers = 0;
+      wait_running("nack to the answer state");
+
+      // the block left the answer state on the negative acknowledgement
+      w = north.block_exit_word;
+      if (north.block_answer_exit < 0 || !nack_only(w, 0))
+        fail($sformatf("case link_nack_in_answer_state: link n left the answer state on valid %0d ack_valid %0d nack %0d ack_seq %0d",
+                       w.valid, w.ack_valid, w.nack, w.ack_seq));
+      else begin
+        note($sformatf("case link_nack_in_answer_state: link n sent its last answer %0d cycles after the negative acknowledgement",
+                       north.block_last_answer - north.block_answer_exit));
+        if (north.block_last_answer > north.block_answer_exit + 8)
+          fail("case link_nack_in_answer_state: link n kept answering after the negative acknowledgement");
+      end
+      if (north.corrupt_answer_in != 0 || north.nacks_sent == 0)
+        fail("case link_nack_in_answer_state: the north peer sent no negative acknowledgement");
+
+      // nothing released and nothing replayed
+      reg_read(link_counter(PORT_N, 2), v);
+      if (v !== 32'h0)
+        fail($sformatf("case link_nack_in_answer_state: REPLAYS of link n is %0d", v));
+      first_flits(PORT_N, "nack to the answer state");
+      reg_read(link_counter(PORT_N, 2), v);
+      if (v !== 32'h0)
+        fail($sformatf("case link_nack_in_answer_state: REPLAYS of link n is %0d after the first flits", v));
+      command(CMD_CLEAR_NODE | 32'(node_at(HOME_X, HOME_Y + 1)));
+      sb.clear_node(node_at(HOME_X, HOME_Y + 1));
+      drain("nack to the answer state");
+      check_counters("nack to the answer state");
     endtask
 
     task automatic test_link_events();
@@ -1571,6 +2367,9 @@ package rtr_tests_pkg;
       end
       drain("after CLEAR_NODE");
       check_counters("link events");
+
+      case_nack_from_running_block();
+      case_nack_to_answering_block();
     endtask
 
     task automatic run();
