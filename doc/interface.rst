@@ -288,7 +288,8 @@ stores. It takes place only after a core reset of either node:
    before it could see this node's reset, so ``TIMEOUT`` must exceed the link
    round trip.
 2. On a restart request or answer, a configured unit in the restart state moves
-   to the answer state and sends restart answers, and nothing else.
+   to the answer state and sends restart answers (or idle words while the link
+   is paused), and nothing else.
 3. In the answer state, a restart answer or a good word with a flit, an
    acknowledgement or a negative acknowledgement moves the unit to the running
    state. That word, if it is not a restart word, is then handled as in the
@@ -296,7 +297,8 @@ stores. It takes place only after a core reset of either node:
 4. A running unit that receives a restart request discards its replay store and
    starts again at sequence 0 in both directions, in the answer state.
 5. A running unit that receives a restart answer sends its current
-   acknowledgement once for each answer (ack_seq 511 if it has accepted nothing since the
+   acknowledgement once for each answer. The answer that moves a unit from the
+   answer state to running does not count here (ack_seq 511 if it has accepted nothing since the
    restart). This moves a peer out of the answer state when its own answers were
    lost, and it starts no exchange, because acknowledgements are never
    answered.
@@ -413,8 +415,10 @@ the input queue. Among several eligible sources the order is round robin.
 Release acknowledgements are cumulative. The destination sends its debt to S in
 the ack fields of the next head flit that it sends to S. It sends a one-flit
 acknowledgement packet (class 1, type ``00``, seq 0, ack_valid set) only when
-two releases are owed to S, or 64 cycles after the oldest owed release. An acknowledgement packet
-is not sequenced and takes no window slot.
+two releases are owed to S, or 64 cycles after the oldest owed release. These
+rules raise the request, and the packet leaves at the next packet boundary of
+the local input, so a host packet in progress can hold it longer. An
+acknowledgement packet is not sequenced and takes no window slot.
 
 A release acknowledgement with sequence r from D is taken by the stamping entry
 for D if r lies between the oldest unreleased sequence and the last stamped one,
@@ -530,7 +534,8 @@ Register map
      - RO, snapshot
      - 0
      - [15:0] words dropped for a bad CRC or a malformed kind on link L (0 north,
-       1 east, 2 south, 3 west)
+       1 east, 2 south, 3 west), in every link state while ``link_X_up`` is
+       high
    * - 0x044 + 0x10 * L
      - ``NACKS``
      - RO, snapshot
