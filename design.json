@@ -81,7 +81,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=regs",
-      "+test=link_events"
+      "+test=link_events",
+      "+test=routes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,7 +77,7 @@ package rtr_host_pkg;
       flit_t f;
       p = sb.new_packet();
       p.host = 1;
-      p.src = HOME_NODE;
+      p.src = home_node;
       p.dest = dest;
       p.in_port = PORT_L;
       f = make_head(length == 1 ? TYPE_SINGLE : first_type, $urandom_range(4095), dest, $urandom_range(31),
@@ -97,7 +97,7 @@ package rtr_host_pkg;
       tb_packet p;
       p = sb.new_packet();
       p.host = 1;
-      p.src = HOME_NODE;
+      p.src = home_node;
       p.in_port = PORT_L;
       p.flits.push_back(make_body(kind, $urandom_range(3), $urandom_range(4095), p.id));
       return p;

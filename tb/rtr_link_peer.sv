@@ -67,6 +67,8 @@ package rtr_link_peer_pkg;
     bit ack_hold;
     int deaf_words;
     int deaf_flits;
+    int corrupt_countdown;
+    bit corrupt_now;
     int rogue_flits;
     int rx_space;
 
@@ -98,6 +100,10 @@ package rtr_link_peer_pkg;
     int nacks_sent;
     int nacks_seen;
     int nacks_delivered;
+    logic [8:0] last_nack_seq;
+    bit nack_awaited;
+    int corrupt_seq;
+    int sent_behind;
     int replay_episodes;
     int rise_episodes;
     int own_timeouts;
@@ -147,6 +153,8 @@ package rtr_link_peer_pkg;
       ack_hold = 0;
       deaf_words = 0;
       deaf_flits = 0;
+      corrupt_countdown = -1;
+      corrupt_now = 0;
       rogue_flits = 0;
       rx_space = -1;
       lose_answers = 0;
@@ -161,6 +169,10 @@ package rtr_link_peer_pkg;
       nacks_sent = 0;
       nacks_seen = 0;
       nacks_delivered = 0;
+      last_nack_seq = 0;
+      nack_awaited = 0;
+      corrupt_seq = -1;
+      sent_behind = 0;
       replay_episodes = 0;
       rise_episodes = 0;
       own_timeouts = 0;
@@ -346,8 +358,10 @@ package rtr_link_peer_pkg;
         return;
       end
       other_words_seen++;
-      if (w.nack)
+      if (w.nack) begin
         nacks_seen++;
+        last_nack_seq = w.ack_seq;
+      end
       // a good word with a flit or an acknowledgement moves the peer from the
       // answer state to running before it is handled
       if (state == LINK_RESTART || !link_up)
@@ -522,9 +536,10 @@ package rtr_link_peer_pkg;
       if (state == LINK_ANSWER)
         go_running(w);
 
-      if (w.nack)
+      if (w.nack) begin
+        nack_awaited = 0;
         take_nack(w.ack_seq);
-      else if (w.ack_valid)
+      end else if (w.ack_valid)
         take_ack(w.ack_seq);
       if (w.valid)
         take_flit(w.seq, w.flit);
@@ -556,7 +571,7 @@ package rtr_link_peer_pkg;
         if (rogue_flits > 0) begin
           w.valid = 1;
           w.seq = 9'(8 - rogue_flits);
-          w.flit = make_head(TYPE_SINGLE, 0, HOME_NODE, 2, 0, 0, 0, 0);
+          w.flit = make_head(TYPE_SINGLE, 0, home_node, 2, 0, 0, 0, 0);
           rogue_flits--;
         end else begin
           w.ack_valid = 1;
@@ -610,6 +625,17 @@ package rtr_link_peer_pkg;
           w.seq = tx_next;
           w.flit = f;
           held.push_back(f);
+
+          // mark the chosen new flit, and count the new flits behind it
+          if (corrupt_countdown == 0) begin
+            corrupt_now = 1;
+            corrupt_seq = int'(tx_next);
+            nack_awaited = 1;
+            sent_behind = 0;
+          end else if (nack_awaited)
+            sent_behind++;
+          if (corrupt_countdown >= 0)
+            corrupt_countdown--;
           tx_next = tx_next + 1;
           new_flits_sent++;
           post(EV_SENT, f);
@@ -650,6 +676,12 @@ package rtr_link_peer_pkg;
           w = seal(w);
           bad_words_sent++;
         end
+        return w;
+      end
+      if (corrupt_now) begin
+        corrupt_now = 0;
+        w.flit[5] = ~w.flit[5];
+        bad_words_sent++;
         return w;
       end
       if (chance(tx_drop_pm))

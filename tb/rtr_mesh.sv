@@ -167,7 +167,7 @@ package rtr_mesh_pkg;
       p.seq = seq;
       p.ack_class = ack_class;
       p.in_port = port;
-      p.local_bound = dest == HOME_NODE;
+      p.local_bound = dest == home_node;
       p.epoch = sb.context_epoch[src];
       if (ack_class)
         p.flits.push_back(make_head(TYPE_SINGLE, 0, dest, src, 1, 1, ack_seq, p.id));
@@ -185,7 +185,7 @@ package rtr_mesh_pkg;
     // a data packet from src to the block, stamped by its source
     function tb_packet stamp_home(int src, int length);
       tb_packet p;
-      p = build(-1, src, HOME_NODE, source_next[src], length, 0, 0, 0);
+      p = build(-1, src, home_node, source_next[src], length, 0, 0, 0);
       source_next[src] = (source_next[src] + 1) & 4095;
       source_unsent[src].push_back(p);
       return p;
@@ -417,7 +417,7 @@ package rtr_mesh_pkg;
           tb_packet p;
           int r;
           r = (dest_next[n] - 1) & 4095;
-          p = build(-1, n, HOME_NODE, 0, 1, 1, 1, r);
+          p = build(-1, n, home_node, 0, 1, 1, 1, r);
           p.local_bound = 1;
           send(pick_port(home_ports(n)), p);
           dest_owed_since[n] = -1;

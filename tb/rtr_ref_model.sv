@@ -247,7 +247,7 @@ package rtr_ref_model_pkg;
           fail($sformatf("output %s: %s flit with no open packet", port_name(port), f_cut(f) ? "cut marker" : "body or tail"));
           return;
         end
-        if (f_class(f) && f_src(f) == HOME_NODE) begin
+        if (f_class(f) && f_src(f) == home_node) begin
           home_ack_packet(port, f);
           return;
         end
@@ -395,7 +395,7 @@ package rtr_ref_model_pkg;
       end
       if (f_type(f) != TYPE_SINGLE || f_index(f) != 0 || f_seq(f) != 0 || !f_ack_valid(f))
         fail($sformatf("output %s: malformed acknowledgement packet %h", port_name(port), f));
-      if (int'(f[111:109]) != node_x(dest) || int'(f[108:106]) != node_y(dest) || dest == HOME_NODE)
+      if (int'(f[111:109]) != node_x(dest) || int'(f[108:106]) != node_y(dest) || dest == home_node)
         fail($sformatf("output %s: acknowledgement packet with destination fields %h", port_name(port), f[111:101]));
       if (int'(f[100:98]) != HOME_X || int'(f[97:95]) != HOME_Y)
         fail($sformatf("output %s: acknowledgement packet with source fields %h", port_name(port), f[100:90]));
@@ -450,7 +450,7 @@ package rtr_ref_model_pkg;
         host_dropping = 0;
         host_oversize = 0;
         dest = f_dest(f);
-        if (dest == HOME_NODE || (int'(f[111:109]) == HOME_X && int'(f[108:106]) == HOME_Y)) begin
+        if (dest == home_node || (int'(f[111:109]) == HOME_X && int'(f[108:106]) == HOME_Y)) begin
           expect_host_errors++;
           p.expect_drop = 1;
           host_dropping = !f_tail(f);
@@ -474,7 +474,7 @@ package rtr_ref_model_pkg;
         e[123:112] = 12'(p.seq);
         e[100:98] = 3'(HOME_X);
         e[97:95] = 3'(HOME_Y);
-        e[94:90] = 5'(HOME_NODE);
+        e[94:90] = 5'(home_node);
         e[89] = 1'b0;
         p.expect_flits.push_back(e);
         if (!f_tail(f)) begin

@@ -2,12 +2,12 @@
 `timescale 1ns/1ps
 package rtr_tb_pkg;
 
-  // node under test in an 8 x 4 mesh
+  // node under test in an 8 x 4 mesh, numbered 11 unless a run says otherwise
   localparam int HOME_X = 3;
   localparam int HOME_Y = 1;
-  localparam int HOME_NODE = 11;
   localparam int MESH_X = 8;
   localparam int MESH_Y = 4;
+  int home_node = 11;
 
   // port numbers
   localparam int PORT_N = 0;
@@ -41,7 +41,6 @@ package rtr_tb_pkg;
   localparam logic [11:0] REG_HOST_ERRORS = 12'h088;
 
   localparam logic [31:0] ID_VALUE = 32'h4752_0100;
-  localparam logic [31:0] NODE_VALUE = 32'h0000_0B13;
 
   // command bits
   localparam logic [31:0] CMD_CLEAR_NODE = 32'h100;
@@ -109,17 +108,40 @@ package rtr_tb_pkg;
     return $urandom_range(999) < per_mille;
   endfunction
 
+  // Mesh y of each group of eight node numbers. A run may move the upper
+  // groups to rows 4 to 7, which leaves the mesh sparse but keeps every
+  // position and number unique.
+  int row_y[MESH_Y] = '{0, 1, 2, 3};
+
+  // The node under test takes the place of node 11 whatever its number,
+  // and node 11 takes the place of that number.
+  function automatic int slot(int node);
+    if (node == home_node)
+      return 11;
+    if (node == 11)
+      return home_node;
+    return node;
+  endfunction
+
   // node numbers
   function automatic int node_x(int node);
-    return node % MESH_X;
+    return slot(node) % MESH_X;
   endfunction
 
   function automatic int node_y(int node);
-    return node / MESH_X;
+    return row_y[slot(node) / MESH_X];
   endfunction
 
   function automatic int node_at(int x, int y);
-    return MESH_X * y + x;
+    for (int r = 0; r < MESH_Y; r++)
+      if (row_y[r] == y)
+        return slot(MESH_X * r + x);
+    return -1;
+  endfunction
+
+  // NODE register value of the node under test
+  function automatic logic [31:0] node_value();
+    return {19'd0, 5'(home_node), 1'b0, 3'(HOME_Y), 1'b0, 3'(HOME_X)};
   endfunction
 
   // CRC-16, polynomial 0x1021, over the 149 covered bits

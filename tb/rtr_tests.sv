@@ -36,6 +36,9 @@ package rtr_tests_pkg;
     longint max_cycles;
     bit track_phases;
     int phase_seen[int];
+    // heads of the window streams
+    int stream_total;
+    int stream_fewest;
 
     function new(ref_model model, mesh_model mesh_handle, host_model host_handle, ahb_master master);
       sb = model;
@@ -51,6 +54,11 @@ package rtr_tests_pkg;
       dut_irq = 0;
       max_cycles = 60000;
       track_phases = 0;
+
+      // Start the stream tallies here. Assigned in the task, the constants
+      // were read back unchanged after its loop of timed calls.
+      stream_total = 0;
+      stream_fewest = 1000;
       test_name = "smoke";
     endfunction
 
@@ -305,7 +313,7 @@ package rtr_tests_pkg;
     endtask
 
     task automatic configure(logic [31:0] timeout_value = 32'h200);
-      reg_write(REG_NODE, NODE_VALUE);
+      reg_write(REG_NODE, node_value());
       reg_write(REG_TIMEOUT, timeout_value);
       reg_write(REG_CTRL, 32'h1);
       wait_running("configuration");
@@ -386,7 +394,7 @@ package rtr_tests_pkg;
       sy = node_y(src);
       dx = node_x(dest);
       dy = node_y(dest);
-      if (dest == HOME_NODE || src == HOME_NODE || src == dest)
+      if (dest == home_node || src == home_node || src == dest)
         return 0;
       case (port)
         PORT_W: return sx < HOME_X && (dx > HOME_X || (dx == HOME_X && dy != HOME_Y));
@@ -429,7 +437,7 @@ package rtr_tests_pkg;
       f = new(port, 1, min_length, max_length, start_pm);
       for (int s = 0; s < 32; s++) begin
         m = mesh.home_ports(s);
-        if (s != HOME_NODE && m[port])
+        if (s != home_node && m[port])
           f.sources.push_back(s);
       end
       mesh.flows.push_back(f);
@@ -449,7 +457,7 @@ package rtr_tests_pkg;
     function automatic void host_traffic(int start_pm, int min_length = 1, int max_length = 4);
       host.dests.delete();
       for (int d = 0; d < 32; d++)
-        if (d != HOME_NODE)
+        if (d != home_node)
           host.dests.push_back(d);
       host.round_robin = 0;
       host.start_pm = start_pm;
@@ -544,7 +552,7 @@ package rtr_tests_pkg;
         for (int s = 0; s < 32; s++) begin
           logic [3:0] m;
           m = mesh.home_ports(s);
-          if (s != HOME_NODE && m[port])
+          if (s != home_node && m[port])
             srcs.push_back(s);
         end
         srcs.shuffle();
@@ -557,7 +565,7 @@ package rtr_tests_pkg;
       cycles(400);
 
       // host errors: own node, own position, a lone tail, six flits, a head inside a packet
-      host.add(host.make_packet(HOME_NODE, 3));
+      host.add(host.make_packet(home_node, 3));
       begin
         tb_packet own_position;
         own_position = host.make_packet(5, 2);
@@ -644,7 +652,7 @@ package rtr_tests_pkg;
       east = '{4, 5, 6, 7, 12, 13, 14, 15, 20, 21, 22, 23, 28, 29, 30, 31};
       north = '{16, 17, 18, 19, 24, 25, 26, 27};
       south = '{0, 1, 2, 3};
-      void'(add_flow(PORT_W, 1, west, '{HOME_NODE}, 1000));
+      void'(add_flow(PORT_W, 1, west, '{home_node}, 1000));
       void'(add_flow(PORT_E, 0, east, '{19, 27}, 1000));
       void'(add_flow(PORT_N, 0, north, '{3}, 1000));
       void'(add_flow(PORT_S, 0, south, '{12, 13, 14, 15}, 1000));
@@ -937,6 +945,43 @@ package rtr_tests_pkg;
       check_counters("two cut markers");
     endtask
 
+    // One flit in the middle of a burst on link w arrives with a bad CRC. The
+    // flits behind it fail as out of sequence while the nack is outstanding,
+    // and their sequence rises, so the block sends exactly one nack.
+    task automatic case_nack_burst();
+      link_peer west;
+      tb_packet burst[$];
+      logic [31:0] v;
+      west = peers[PORT_W];
+      note("retry: one nack for a burst with a corrupted flit");
+      clear_counters();
+      west.corrupt_seq = -1;
+      west.corrupt_countdown = 5;
+      for (int i = 0; i < 4; i++)
+        burst.push_back(transit_now(PORT_W, 8 + i % 2, 12 + i, 4));
+      foreach (burst[i])
+        wait_done(burst[i], "nack burst");
+      wait_link_quiet(PORT_W, "nack burst");
+      cycles(20);
+      note($sformatf("retry: flit %0d corrupted, %0d new flits sent behind it before the nack", west.corrupt_seq,
+                     west.sent_behind));
+      if (west.corrupt_seq < 0 || west.sent_behind < 2)
+        fail("nack burst: fewer than two flits followed the corrupted one, the case did not happen");
+      if (west.nacks_seen != 1)
+        fail($sformatf("nack burst: link w sent %0d nacks for one corrupted flit", west.nacks_seen));
+      else if (west.last_nack_seq != 9'(west.corrupt_seq))
+        fail($sformatf("nack burst: the nack carries %0d, the corrupted flit was %0d", west.last_nack_seq,
+                       west.corrupt_seq));
+      reg_read(link_counter(PORT_W, 1), v);
+      if (v !== 32'h1)
+        fail($sformatf("nack burst: NACKS of link w is %0d, expected 1", v));
+      reg_read(link_counter(PORT_W, 0), v);
+      if (v !== 32'h1)
+        fail($sformatf("nack burst: CRC_ERRORS of link w is %0d, expected 1", v));
+      drain("nack burst");
+      check_counters("nack burst");
+    endtask
+
     task automatic test_retry();
       tb_packet p;
       logic [31:0] v;
@@ -1023,6 +1068,8 @@ package rtr_tests_pkg;
       reg_expect(REG_EVENTS, 32'h0, 32'h4);
       reg_expect(REG_STATUS, 32'h2, 32'h2);
       peers[PORT_E].ack_flitless = 0;
+
+      case_nack_burst();
 
       // packets on both channels of the south input with one channel full
       note("retry: one channel full");
@@ -1344,7 +1391,7 @@ package rtr_tests_pkg;
       cycles(30);
       begin
         tb_packet copy;
-        copy = mesh.build(PORT_N, 18, HOME_NODE, batch[2].seq, 2, 0, 0, 0);
+        copy = mesh.build(PORT_N, 18, home_node, batch[2].seq, 2, 0, 0, 0);
         copy.expect_drop = 1;
         mesh.send(PORT_N, copy);
       end
@@ -1384,6 +1431,224 @@ package rtr_tests_pkg;
       case_release_host_stall();
     endtask
 
+    function automatic int unreleased(int dest);
+      return seq_ahead(sb.stamp_next[dest], sb.mesh_acked_next[dest]);
+    endfunction
+
+    // the host has nothing left to offer and every release has reached the block
+    task automatic settle_window(int dest, string what);
+      int n;
+      n = 0;
+      while (host.busy() || unreleased(dest) != 0 || !mesh.idle()) begin
+        cycles(1);
+        n++;
+        if (n > 2000) begin
+          fail($sformatf("%s: %0d packets to node %0d stay unreleased", what, unreleased(dest), dest));
+          finish_run();
+        end
+      end
+      cycles(30);
+    endtask
+
+    // Five one-flit heads to dest with no release on the way. Exactly
+    // 4 - unreleased of them are taken, and the next one waits with
+    // loc_in_ready low.
+    task automatic window_exact(int dest, string what);
+      int expected;
+      int given;
+      int held_off;
+      expected = 4 - unreleased(dest);
+      given = host.flits_given;
+      held_off = 0;
+      for (int i = 0; i < 5; i++)
+        host.add(host.make_packet(dest, 1));
+      for (int n = 0; n < 100; n++) begin
+        cycles(1);
+        if (host.in_valid && host.flits_given - given == expected && dut_loc_in_ready === 1'b0)
+          held_off++;
+      end
+      if (host.flits_given - given != expected)
+        fail($sformatf("%s: %0d of five heads to node %0d taken with %0d unreleased before them, expected %0d", what,
+                       host.flits_given - given, dest, 4 - expected, expected));
+      else if (held_off < 60)
+        fail($sformatf("%s: the next head to node %0d was held off with loc_in_ready low in only %0d cycles", what,
+                       dest, held_off));
+    endtask
+
+    // Host heads to dest back to back while the mesh releases each within a
+    // few cycles, by acknowledgement packet or in the heads of its own
+    // packets. The release delay changes every cycle, so that stamps and
+    // releases do not settle into one phase and meet in many cycles. A head
+    // may wait only while four packets are unreleased, allowing STALL cycles
+    // for a release to cross the mesh and the block.
+    task automatic window_stream(int dest, int length);
+      localparam int STALL = 32;
+      longint full_at;
+      longint offered_at;
+      int given;
+      mesh.ack_by_packet = 1;
+      mesh.ack_delay = 2;
+      void'(add_flow(mesh.pick_port(mesh.home_ports(dest)), 1, '{dest}, '{home_node}, 250, 1, 2));
+      host.dests = '{dest};
+      host.round_robin = 1;
+      host.min_length = 1;
+      host.max_length = 1;
+      host.start_pm = 1000;
+      host.gap_pm = 0;
+      host.enabled = 1;
+      given = host.flits_given;
+      full_at = cycle;
+      offered_at = -1;
+      for (int n = 0; n < length; n++) begin
+        int given_then;
+        given_then = host.flits_given;
+        mesh.ack_delay = $urandom_range(4);
+        cycles(1);
+        if (unreleased(dest) >= 4)
+          full_at = cycle;
+        if (host.flits_given != given_then || !host.in_valid)
+          offered_at = host.in_valid ? cycle : -1;
+        else if (offered_at < 0)
+          offered_at = cycle;
+        if (offered_at >= 0 && cycle - offered_at > STALL && cycle - full_at > STALL) begin
+          fail($sformatf("window stream: a head to node %0d waited %0d cycles with %0d unreleased", dest,
+                         cycle - offered_at, unreleased(dest)));
+          offered_at = -1;
+        end
+      end
+      stop_traffic();
+      stream_total += host.flits_given - given;
+      if (host.flits_given - given < stream_fewest)
+        stream_fewest = host.flits_given - given;
+    endtask
+
+    // an acknowledgement packet from dest on port that releases up to seq
+    function automatic void release_from(int dest, int port, int seq);
+      tb_packet p;
+      p = mesh.build(-1, dest, home_node, 0, 1, 1, 1, seq);
+      p.local_bound = 1;
+      mesh.send(port, p);
+      mesh.dest_acked[dest] = (seq + 1) & 4095;
+      sb.mesh_acked(dest, seq);
+      mesh.ack_packets_sent++;
+    endfunction
+
+    // With the window to dest full and the host offering heads, one release
+    // makes room for one head, and a second release follows delta cycles
+    // later and nothing after it. For some delta the second release meets
+    // the stamp of that head. Either way exactly two heads are taken.
+    task automatic window_meets(int dest);
+      logic [3:0] m;
+      int port;
+      int n;
+      m = mesh.home_ports(dest);
+      port = m[PORT_W] ? PORT_W : (m[PORT_E] ? PORT_E : (m[PORT_N] ? PORT_N : PORT_S));
+      mesh.ack_by_packet = 0;
+      host.dests = '{dest};
+      host.min_length = 1;
+      host.max_length = 1;
+      host.start_pm = 1000;
+      host.gap_pm = 0;
+      host.enabled = 1;
+      for (int delta = 0; delta <= 10; delta++) begin
+        int given;
+        int first;
+
+        // wait for a full window with every packet at its destination
+        n = 0;
+        while (unreleased(dest) != 4 || mesh.dest_next[dest] != sb.stamp_next[dest] || !mesh.idle()) begin
+          cycles(1);
+          n++;
+          if (n > 500) begin
+            fail($sformatf("release against a stamp: the window to node %0d did not fill (%0d unreleased)", dest,
+                           unreleased(dest)));
+            finish_run();
+          end
+        end
+        cycles(5);
+        given = host.flits_given;
+        first = sb.mesh_acked_next[dest];
+        release_from(dest, port, first);
+        cycles(delta);
+        release_from(dest, port, (first + 1) & 4095);
+        cycles(60);
+        if (host.flits_given - given != 2)
+          fail($sformatf("release against a stamp: %0d heads to node %0d taken after two releases %0d cycles apart",
+                         host.flits_given - given, dest, delta));
+      end
+      host.enabled = 0;
+      mesh.ack_by_packet = 1;
+    endtask
+
+    // For each destination a stream with prompt releases, then five heads
+    // with none, of which exactly four are taken, then single releases
+    // against stamps
+    task automatic window_streams(int dests[$]);
+      int acks;
+      note($sformatf("host streams with prompt releases, and exact windows, to %0d nodes", dests.size()));
+      host.ready_pm = 1000;
+      host.stall_max = 0;
+      acks = mesh.ack_packets_sent;
+      foreach (dests[i]) begin
+        settle_window(dests[i], "window stream");
+        window_stream(dests[i], 150);
+        settle_window(dests[i], "window after the stream");
+        mesh.ack_by_packet = 0;
+        window_exact(dests[i], "window after the stream");
+        window_meets(dests[i]);
+      end
+      note($sformatf("%0d streamed heads, at least %0d to each node, %0d acknowledgement packets", stream_total,
+                     stream_fewest, mesh.ack_packets_sent - acks));
+      if (stream_fewest < 20)
+        fail($sformatf("window stream: only %0d heads to one node in 150 cycles", stream_fewest));
+      mesh.ack_delay = 24;
+    endtask
+
+    // Streams to every destination, then the window with two unreleased,
+    // then four heads to every destination in turn with no release, all of
+    // which are taken.
+    task automatic window_sweep();
+      int dests[$];
+      int given;
+      int n;
+      for (int dest = 0; dest < 32; dest++)
+        if (dest != home_node)
+          dests.push_back(dest);
+      window_streams(dests);
+
+      // two unreleased: exactly two more are taken
+      settle_window(13, "window with two unreleased");
+      mesh.ack_by_packet = 0;
+      for (int i = 0; i < 2; i++)
+        host.add(host.make_packet(13, 1));
+      while (host.busy())
+        cycles(1);
+      cycles(60);
+      window_exact(13, "window with two unreleased");
+      mesh.ack_by_packet = 1;
+
+      // four heads to every destination in turn, none waiting for another
+      settle_window(13, "four to every node");
+      mesh.ack_by_packet = 0;
+      given = host.flits_given;
+      for (int k = 0; k < 4; k++)
+        for (int dest = 0; dest < 32; dest++)
+          if (dest != home_node)
+            host.add(host.make_packet(dest, 1));
+      n = 0;
+      while (host.busy() && n < 600) begin
+        cycles(1);
+        n++;
+      end
+      if (host.flits_given - given != 124)
+        fail($sformatf("four to every node: %0d of 124 heads taken with no release", host.flits_given - given));
+      else
+        note($sformatf("credits: 124 heads to 31 nodes taken in %0d cycles", n));
+      mesh.ack_by_packet = 1;
+      mesh.ack_delay = 24;
+      drain("window sweep");
+    endtask
+
     task automatic test_credits();
       tb_packet p;
       int trickle[$];
@@ -1391,17 +1656,17 @@ package rtr_tests_pkg;
       longint release_at;
       longint ack_at;
       tb_packet five[$];
-      max_cycles = 14000;
+      max_cycles = 60000;
       power_up();
       configure();
 
       // four single-flit packets ten cycles apart through every output
       note("credits: trickle");
-      trickle = '{PORT_S, 2, 27,  PORT_W, 8, 13,  PORT_N, 26, 3,  PORT_E, 14, 9,  PORT_W, 9, HOME_NODE,
+      trickle = '{PORT_S, 2, 27,  PORT_W, 8, 13,  PORT_N, 26, 3,  PORT_E, 14, 9,  PORT_W, 9, home_node,
                   PORT_N, 27, 12,  PORT_S, 1, 12};
       for (int i = 0; i < trickle.size(); i += 3) begin
         for (int k = 0; k < 4; k++) begin
-          if (trickle[i + 2] == HOME_NODE)
+          if (trickle[i + 2] == home_node)
             void'(home_now(trickle[i], trickle[i + 1], 1));
           else
             void'(transit_now(trickle[i], trickle[i + 1], trickle[i + 2], 1));
@@ -1477,6 +1742,8 @@ package rtr_tests_pkg;
         host.add(host.make_packet(9, 2));
       drain("host window");
       mesh.ack_delay = 24;
+
+      window_sweep();
       check_counters("credits");
     endtask
 
@@ -1547,7 +1814,7 @@ package rtr_tests_pkg;
       host.hold_index = 1;
       cut_packet = host.make_packet(13, 4);
       host.add(cut_packet);
-      reg_write(REG_NODE, NODE_VALUE);
+      reg_write(REG_NODE, node_value());
       reg_write(REG_TIMEOUT, 32'(timeout_value));
       reg_write(REG_CTRL, 32'h1);
       host.judge = 1;
@@ -1660,9 +1927,9 @@ package rtr_tests_pkg;
       mixed_traffic(250);
       cycles(700);
       stop_traffic();
-      void'(add_flow(PORT_W, 1, '{8, 16}, '{HOME_NODE}, 350, 1, 4));
-      void'(add_flow(PORT_E, 1, '{12, 4}, '{HOME_NODE}, 350, 1, 4));
-      void'(add_flow(PORT_S, 1, '{2, 5}, '{HOME_NODE}, 350, 1, 4));
+      void'(add_flow(PORT_W, 1, '{8, 16}, '{home_node}, 350, 1, 4));
+      void'(add_flow(PORT_E, 1, '{12, 4}, '{home_node}, 350, 1, 4));
+      void'(add_flow(PORT_S, 1, '{2, 5}, '{home_node}, 350, 1, 4));
       void'(add_flow(PORT_W, 0, '{0, 1, 8, 9}, '{12, 13, 4, 5}, 300, 1, 4));
       void'(add_flow(PORT_E, 0, '{12, 13, 4, 5}, '{0, 1, 8, 9}, 300, 1, 4));
       void'(add_flow(PORT_S, 0, '{0, 1, 2}, '{12, 13}, 300, 1, 4));
@@ -1847,7 +2114,7 @@ package rtr_tests_pkg;
       if (ahb.rdata[tag] !== 32'h1)
         fail($sformatf("STATUS before the core leaves reset reads %h", ahb.rdata[tag]));
       reg_expect(REG_CTRL, 32'h0);
-      reg_write(REG_NODE, NODE_VALUE);
+      reg_write(REG_NODE, node_value());
       reg_write(REG_TIMEOUT, 32'h180);
       reg_write(REG_CTRL, 32'h1);
       reg_write(REG_IRQ_ENABLE, 32'hF);
@@ -1880,7 +2147,7 @@ package rtr_tests_pkg;
           fail("first access after the fabric reset got ERROR");
         if (k == 0 && ahb.rdata[tag] !== 32'h1)
           fail($sformatf("CTRL after the fabric reset reads %h, the core holds 1", ahb.rdata[tag]));
-        reg_expect(REG_NODE, NODE_VALUE);
+        reg_expect(REG_NODE, node_value());
         reg_expect(REG_TIMEOUT, 32'h180);
         case (k)
           0: reg_expect(REG_IRQ_ENABLE, 32'h0);
@@ -1929,7 +2196,7 @@ package rtr_tests_pkg;
 
       // writable fields, reserved bits and read-only registers
       reg_write(REG_NODE, 32'hFFFF_EB9B);
-      reg_expect(REG_NODE, NODE_VALUE);
+      reg_expect(REG_NODE, node_value());
       reg_write(REG_TIMEOUT, 32'hFFFF_F040);
       reg_expect(REG_TIMEOUT, 32'h040);
       reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFF5);
@@ -1970,7 +2237,7 @@ package rtr_tests_pkg;
       reg_error(REG_CTRL, 0, 3'b000);
       reg_expect(REG_IRQ_ENABLE, 32'h0);
       reg_expect(REG_CTRL, 32'h1);
-      reg_expect(REG_NODE, NODE_VALUE);
+      reg_expect(REG_NODE, node_value());
 
       // transfers for another slave, with its wait states
       ahb.foreign_wait_pm = 700;
@@ -2036,7 +2303,7 @@ package rtr_tests_pkg;
             cleared = 1;
           end
           default: begin
-            tags.push_back(ahb.queue_access(1, REG_NODE, NODE_VALUE));
+            tags.push_back(ahb.queue_access(1, REG_NODE, node_value()));
             tags.push_back(ahb.queue_access(1, REG_CTRL, 32'(1 + 2 * b)));
             tags.push_back(ahb.queue_access(1, REG_IRQ_ENABLE, irq_value));
           end
@@ -2092,7 +2359,7 @@ package rtr_tests_pkg;
       begin
         tb_packet p;
         wait_window(9);
-        p = mesh.build(PORT_W, 9, HOME_NODE, (mesh.source_next[9] + 9) & 4095, 2, 0, 0, 0);
+        p = mesh.build(PORT_W, 9, home_node, (mesh.source_next[9] + 9) & 4095, 2, 0, 0, 0);
         p.expect_drop = 1;
         mesh.send(PORT_W, p);
         cycles(60);
@@ -2290,7 +2557,7 @@ package rtr_tests_pkg;
 
       // nothing is taken before CONFIG_VALID
       note("link events: configuration gate");
-      reg_write(REG_NODE, NODE_VALUE);
+      reg_write(REG_NODE, node_value());
       peers[PORT_W].rogue_flits = 8;
       first = host.make_packet(9, 2);
       host.add(first);
@@ -2372,6 +2639,201 @@ package rtr_tests_pkg;
       case_nack_to_answering_block();
     endtask
 
+    // Heads to nodes west of this column and in another row may only go west
+    // at an odd column. The west link is paused with a host backlog for it,
+    // so that north or south would be the lighter choice. Such heads reach
+    // this node from the east in a mesh, but the route does not depend on the
+    // input, so the north and south inputs get some too.
+    task automatic case_route_odd_column();
+      tb_packet westbound[$];
+      int ports[$];
+      int sources[$];
+      int dests[$];
+      note("routes: westbound heads at an odd column while the west output is loaded");
+      set_link_down(PORT_W, 1);
+      for (int i = 0; i < 6; i++)
+        host.add(host.make_packet(8 + i % 3, 4));
+      cycles(80);
+      if (!host.busy())
+        fail("routes: no host backlog built up for the paused west output");
+      ports = '{PORT_E, PORT_E, PORT_E, PORT_E, PORT_E, PORT_E, PORT_S, PORT_S, PORT_S, PORT_N, PORT_N, PORT_N};
+      sources = '{13, 14, 22, 29, 5, 31, 3, 2, 0, 27, 26, 24};
+      dests = '{0, 17, 2, 26, 24, 1, 17, 24, 26, 0, 1, 2};
+      foreach (sources[i])
+        westbound.push_back(transit_now(ports[i], sources[i], dests[i], 2));
+      cycles(200);
+      foreach (westbound[i])
+        if (westbound[i].exit_port >= 0)
+          fail($sformatf("routes: packet to node %0d left on output %s while link w was paused", westbound[i].dest,
+                         port_name(westbound[i].exit_port)));
+      set_link_down(PORT_W, 0);
+      foreach (westbound[i]) begin
+        wait_done(westbound[i], "odd column");
+        if (westbound[i].exit_port != PORT_W)
+          fail($sformatf("routes: packet to node %0d left on output %s", westbound[i].dest,
+                         port_name(westbound[i].exit_port)));
+      end
+      drain("odd column");
+    endtask
+
+    // A head from the west input to node 29 may take north or east. With
+    // both idle it takes east. Then the east output is held open by a packet
+    // from the south input whose rest has not arrived, so its staging is
+    // empty, and a host head waits for it: east has one waiting request and
+    // north none, so the head takes north.
+    task automatic case_route_load();
+      tb_packet choice;
+      tb_packet owner;
+      tb_packet waiting;
+      int n;
+      note("routes: output choice by load");
+      choice = transit_now(PORT_W, 8, 29, 2);
+      wait_done(choice, "route on a tie");
+      if (choice.exit_port != PORT_E)
+        fail($sformatf("routes: with both outputs idle the head to node 29 took %s, not east",
+                       port_name(choice.exit_port)));
+      cycles(30);
+
+      owner = mesh.transit(PORT_S, 3, 13, 4, 0);
+      owner.in_port = PORT_S;
+      peers[PORT_S].push_flit(owner.flits[0]);
+      peers[PORT_S].push_flit(owner.flits[1]);
+      n = 0;
+      while (!peers[PORT_E].rx_open) begin
+        cycles(1);
+        n++;
+        if (n > 500) begin
+          fail("routes: the packet from the south input never took the east output");
+          finish_run();
+        end
+      end
+      cycles(10);
+      waiting = host.make_packet(13, 2);
+      host.add(waiting);
+      while (host.busy())
+        cycles(1);
+      cycles(10);
+      if (waiting.exit_port >= 0)
+        fail("routes: the host packet to node 13 entered the east output inside another packet");
+
+      choice = transit_now(PORT_W, 8, 29, 2);
+      wait_done(choice, "route by waiting requests");
+      if (choice.exit_port != PORT_N)
+        fail($sformatf("routes: with a request waiting for east the head to node 29 took %s, not north",
+                       port_name(choice.exit_port)));
+      peers[PORT_S].push_flit(owner.flits[2]);
+      peers[PORT_S].push_flit(owner.flits[3]);
+      wait_done(owner, "route by waiting requests");
+      wait_done(waiting, "route by waiting requests");
+      drain("output choice");
+    endtask
+
+    // Links n and e are paused and three flits fill the staging of each, so
+    // that both have equal staging. A head from the south input to node 29
+    // may take north or east. In the first round three one-flit packets go
+    // each way, and the head takes east on the tie. In the second, heads
+    // from the west input and the host wait for east as well. In the third,
+    // a four-flit packet owns east and its last flit waits for a credit. In
+    // both the head takes north.
+    task automatic case_route_waiting();
+      tb_packet choice;
+      tb_packet filler[$];
+      note("routes: output choice by waiting requests with equal staging");
+      for (int round = 0; round < 3; round++) begin
+        set_link_down(PORT_N, 1);
+        set_link_down(PORT_E, 1);
+        cycles(10);
+        filler.delete();
+        for (int i = 0; i < 3; i++)
+          filler.push_back(transit_now(PORT_S, 3, 27, 1));
+        if (round < 2)
+          for (int i = 0; i < 3; i++)
+            filler.push_back(transit_now(PORT_W, 8, 13, 1));
+        else
+          filler.push_back(transit_now(PORT_W, 8, 13, 4));
+        cycles(40);
+        if (round == 1) begin
+          filler.push_back(transit_now(PORT_W, 9, 13, 1));
+          filler.push_back(host.make_packet(13, 1));
+          host.add(filler[$]);
+          cycles(40);
+        end
+        foreach (filler[i])
+          if (filler[i].exit_port >= 0)
+            fail("routes: a packet left on a paused link");
+        choice = transit_now(PORT_S, 3, 29, 1);
+        cycles(40);
+        set_link_down(PORT_N, 0);
+        set_link_down(PORT_E, 0);
+        wait_done(choice, "route by waiting requests");
+        foreach (filler[i])
+          wait_done(filler[i], "route by waiting requests");
+        if (choice.exit_port != (round == 0 ? PORT_E : PORT_N))
+          fail($sformatf("routes: with equal staging and %s the head to node 29 took %s",
+                         round == 0 ? "no request waiting" :
+                         (round == 1 ? "two heads waiting for east" : "a flit of the packet on east waiting"),
+                         port_name(choice.exit_port)));
+        drain("choice by waiting requests");
+      end
+    endtask
+
+    // Nodes of rows 4 and 6 send to this node and get nothing back, so
+    // their releases leave as acknowledgement packets, whose destination
+    // fields the scoreboard checks.
+    task automatic case_far_row_acks();
+      longint start;
+      int far[$];
+      note("routes: acknowledgement packets to rows 4 and 6");
+      start = cycle;
+      for (int src = 0; src < 32; src++)
+        if (node_y(src) >= 4)
+          far.push_back(src);
+      foreach (far[i])
+        for (int k = 0; k < 1 + i % 2; k++)
+          void'(home_now(mesh.pick_port(mesh.home_ports(far[i])), far[i], 1 + (i + k) % 4));
+      drain("far rows");
+      foreach (far[i])
+        if (sb.last_ack_packet_cycle[far[i]] < start)
+          fail($sformatf("routes: no acknowledgement packet went to node %0d at (%0d, %0d)", far[i],
+                         node_x(far[i]), node_y(far[i])));
+    endtask
+
+    task automatic test_routes();
+      max_cycles = 16000;
+      row_y[2] = 4;
+      row_y[3] = 6;
+      home_node = 30;
+      note("routes: node 30 at (3, 1), nodes 16 to 23 in row 4, nodes 24 to 31 in row 6, node 11 at (6, 6)");
+      power_up();
+      configure();
+      sb.ack_timing = 1;
+      host.ready_pm = 1000;
+      case_route_odd_column();
+      case_route_load();
+      case_route_waiting();
+      case_far_row_acks();
+
+      // the stamping entry that node number 11 leaves unused elsewhere
+      window_streams('{11});
+      drain("window of node 11");
+
+      // owed acknowledgements may queue behind host packets here, as in smoke
+      note("routes: mixed traffic");
+      clear_counters();
+      sb.ack_slack = 300;
+      mixed_traffic(250);
+      cycles(1500);
+      stop_traffic();
+      drain("routes");
+      check_counters("routes");
+
+      // a write that changes CONFIG_VALID alone reaches the core
+      reg_write(REG_CTRL, 32'h0);
+      reg_expect(REG_STATUS, 32'h0000_0000, 32'h0003_0000);
+      reg_write(REG_CTRL, 32'h1);
+      reg_expect(REG_STATUS, 32'h0001_0000, 32'h0003_0000);
+    endtask
+
     task automatic run();
       case (test_name)
         "smoke": test_smoke();
@@ -2385,6 +2847,7 @@ package rtr_tests_pkg;
         "fabric_reset": test_fabric_reset();
         "regs": test_regs();
         "link_events": test_link_events();
+        "routes": test_routes();
         default: fail($sformatf("no test named %s", test_name));
       endcase
       finish_run();
