@@ -7,7 +7,7 @@
 SIM_BUILD ?= build/sim
 TEST ?= smoke
 PERIOD_NS ?= 1.176
-TESTS ?= smoke latency workload idle retry reorder credits core_reset fabric_reset regs link_events
+TESTS ?= smoke latency workload idle retry reorder credits core_reset fabric_reset regs link_events routes
 VERILATOR ?= verilator
 POPPY ?= poppy
 SEED ?= 1
