@@ -654,7 +654,9 @@ Order of simultaneous requests
        belongs to the winner's packet until its tail.
    * - Two permitted outputs for one head
      - The one with the lower load (waiting requests plus staging occupancy),
-       east or west first on a tie
+       east or west first on a tie. The choice is made in each cycle in which
+       the head competes, among the permitted outputs that no other packet owns
+       and that have a free staging entry.
    * - Both virtual channels of one input
      - Round robin between the channels that can move
    * - A read and a write of one reorder bank
