@@ -9,19 +9,30 @@ PLATFORM_STAMP ?= build/platform/asap7.sha256
 REPLAY_ARRANGEMENT ?= setback
 OPENROAD ?= openroad
 LAYOUT_IMAGE ?= build/grysbok_rtr_place.png
+ROUTED_IMAGE ?= build/grysbok_rtr_routed.png
+KLAYOUT ?= klayout
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The SRAM model has no drawn layout, so it stays a black box with its LEF pins
+GDS_ALLOW_EMPTY = fakeram_256x64
 
 PNR_SUMS = $(PNR_DIR)/sums
 PNR_COMMON = flow/settings.tcl flow/common.tcl $(PNR_SDC) $(PLATFORM_STAMP)
 PNR_BACKEND = $(PNR_COMMON) flow/backend.tcl $(PNR_SHIFT_SDC)
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) \
-    PNR_DIR=$(PNR_DIR) REPLAY_ARRANGEMENT=$(REPLAY_ARRANGEMENT)
+    PNR_DIR=$(PNR_DIR) REPLAY_ARRANGEMENT=$(REPLAY_ARRANGEMENT) NETLIST_STAGE=$(basename $(@F))
 CHECK_ENV = $(PNR_ENV) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan place cts bands ir-estimate layout-image check-floorplan check-floorplan-fails r9-compare pnr-force
+.PHONY: floorplan place cts groute droute final layout-image-routed bands ir-estimate layout-image check-floorplan check-floorplan-fails r9-compare pnr-force
 
 floorplan: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/5_place.odb
 cts: $(PNR_DIR)/6_cts.odb
+groute: $(PNR_DIR)/7_groute.odb
+droute: $(PNR_DIR)/8_droute.odb
+final: $(PNR_DIR)/9_final.odb $(PNR_DIR)/9_final.gds
+layout-image-routed: $(ROUTED_IMAGE)
 bands: $(PNR_DIR)/reports/bands.rpt
 layout-image: $(LAYOUT_IMAGE)
 
@@ -80,11 +91,45 @@ $(PNR_SUMS)/cts.sum: $(PNR_BACKEND) flow/cts.tcl flow/clock_report.tcl pnr-force
 $(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(PNR_SUMS)/cts.sum
 	$(call run_stage,flow/cts.tcl,6_cts)
 
+$(PNR_SUMS)/groute.sum: $(PNR_BACKEND) flow/groute.tcl pnr-force
+	$(content_sum)
+
+$(PNR_DIR)/7_groute.odb: $(PNR_DIR)/6_cts.odb $(PNR_SUMS)/groute.sum
+	$(call run_stage,flow/groute.tcl,7_groute)
+
+$(PNR_SUMS)/droute.sum: $(PNR_BACKEND) flow/droute.tcl pnr-force
+	$(content_sum)
+
+$(PNR_DIR)/8_droute.odb: $(PNR_DIR)/7_groute.odb $(PNR_SUMS)/droute.sum
+	$(call run_stage,flow/droute.tcl,8_droute)
+
+$(PNR_SUMS)/final.sum: $(PNR_BACKEND) flow/final.tcl flow/clock_report.tcl pnr-force
+	$(content_sum)
+
+$(PNR_DIR)/9_final.odb: $(PNR_DIR)/8_droute.odb $(PNR_SUMS)/final.sum
+	$(call run_stage,flow/final.tcl,9_final)
+
+$(PNR_DIR)/9_final.def $(PNR_DIR)/9_final.v: $(PNR_DIR)/9_final.odb ;
+
+# Merge the cells' layouts into the routed design
+$(PNR_DIR)/9_final.gds: $(PNR_DIR)/9_final.def scripts/gds_merge.py
+	set -o pipefail; $(KLAYOUT) -zz -rd def_file=$(PNR_DIR)/9_final.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(abspath $(GDS_LEFS))" -rd cell_gds="$(abspath $(CELL_GDS))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -r scripts/gds_merge.py 2>&1 | tee $(PNR_DIR)/logs/9_final_gds.log
+
+# Write the placed netlist for the equivalence check
+$(PNR_DIR)/5_place.v: $(PNR_DIR)/5_place.odb flow/netlist.tcl
+	$(call run_stage,flow/netlist.tcl,5_place_netlist)
+
 $(PNR_DIR)/2_scan_swap.def: $(PNR_DIR)/2_scan_swap.odb ;
 $(PNR_DIR)/5_place.def: $(PNR_DIR)/5_place.odb ;
 
 $(PNR_DIR)/reports/bands.rpt: $(PNR_DIR)/5_place.odb $(PNR_SUMS)/bands.sum
 	$(call run_stage,flow/bands.tcl,bands)
+
+$(ROUTED_IMAGE): $(PNR_DIR)/9_final.def scripts/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PNR_DIR)/9_final.def LAYOUT_IMAGE=$@ LAYOUT_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl
 
 $(LAYOUT_IMAGE): $(PNR_DIR)/5_place.def scripts/layout_image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PNR_DIR)/5_place.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \

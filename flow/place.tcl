@@ -7,6 +7,9 @@ open_stage 4_scan_stitch
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# Put a buffer at every port, which sign-off asks for and later repairs keep
+buffer_ports -buffer_cell $port_buffer
+
 # Repair slew, capacitance and fanout. The constraints hold scan_en at 0,
 # so its tree is only built when ports under case analysis are let in.
 repair_design -case_ports

@@ -99,6 +99,7 @@ set scan_strip_width 12.0
 
 # Placement
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
 set stitch_overflow 0.25
 
 # Timing

@@ -13,9 +13,14 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 read_def $def_file
 puts "read $def_file"
 
-# Show cells, macros and pins without the wires of any net
+# Show cells, macros and pins without the wires of any net, or with the
+# signal and clock wires of a routed design
+set hidden {Nets/Signal Nets/Clock Nets/Power Nets/Ground Misc/Instances/Names Instances/Physical/Welltap}
+if {[info exists ::env(LAYOUT_WIRES)] && $::env(LAYOUT_WIRES)} {
+  set hidden {Nets/Power Nets/Ground Misc/Instances/Names Instances/Physical/Welltap {Instances/Physical/Fill cell}}
+}
 set options {}
-foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground Misc/Instances/Names Instances/Physical/Welltap} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 
