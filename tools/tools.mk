@@ -58,3 +58,44 @@ $(LEC_DIR)/job.yaml: tools/lec_job.sh $(LEC_DIR)/reference.v $(SYNTH_NETLIST)
 
 lec: $(LEC_DIR)/job.yaml
 	cd $(BUILD_REAL) && $(EQCHECK) --config $(LEC_NAME)/job.yaml
+
+# Placed netlist against the RTL. Scan is held off and the scan outputs, which
+# the RTL ties low, are taken off the reference and off a copy of the netlist.
+PNR_DIR ?= build/pnr
+PLACED_NETLIST = $(PNR_DIR)/5_place.v
+LEC_PLACE_NAME = lec_place$(DEPTH_SUFFIX)
+LEC_PLACE_DIR = build/$(LEC_PLACE_NAME)
+LEC_REMOVED_PORTS = scan_out
+# Repairs may take any threshold of flop
+LEC_PLACE_LIBRARIES = $(LIBRARIES) $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_*.lib)
+
+.PHONY: lec-place lec-place-fails
+
+$(LEC_PLACE_DIR)/reference.v: $(RTL_FILES) $(RTL_HEADERS) $(PLATFORM_STAMP)
+	mkdir -p $(LEC_PLACE_DIR)
+	$(GATESYN) ref --top grysbok_rtr -I rtl -G BUF_DEPTH=$(BUF_DEPTH) $(addprefix --lib ,$(LIBRARIES)) \
+	    $(addprefix --remove-port ,$(LEC_REMOVED_PORTS)) --findings $@.findings -o $@ $(RTL_FILES)
+
+$(LEC_PLACE_DIR)/netlist.v: $(PLACED_NETLIST) tools/lec_netlist.py
+	mkdir -p $(LEC_PLACE_DIR)
+	python3 tools/lec_netlist.py $< $@ $(LEC_REMOVED_PORTS)
+
+$(LEC_PLACE_DIR)/job.yaml: tools/lec_job.sh $(LEC_PLACE_DIR)/reference.v $(LEC_PLACE_DIR)/netlist.v
+	tools/lec_job.sh $(BUILD_REAL) $(LEC_PLACE_NAME)/job.yaml $(LEC_PLACE_NAME)/reference.v $(LEC_PLACE_NAME)/netlist.v \
+	    $(SYNTH_NAME)/hints $(LEC_BUDGET_S) $(TOOL_THREADS) $(patsubst build/%,%,$(LEC_PLACE_LIBRARIES))
+
+lec-place: $(LEC_PLACE_DIR)/job.yaml
+	cd $(BUILD_REAL) && $(EQCHECK) --config $(LEC_PLACE_NAME)/job.yaml
+
+# Show the check failing on a copy of the netlist whose loc_out_valid buffer is an inverter
+lec-place-fails: $(LEC_PLACE_DIR)/job.yaml
+	mkdir -p $(LEC_PLACE_DIR)/broken
+	sed -e '/^ BUFx2_ASAP7_75t_L output[0-9]* (/{N;s/^ BUFx2_ASAP7_75t_L \(output[0-9]* (.*\n *\.Y(loc_out_valid));\)/ INVx2_ASAP7_75t_L \1/}' \
+	    $(LEC_PLACE_DIR)/netlist.v > $(LEC_PLACE_DIR)/broken/netlist.v
+	if cmp -s $(LEC_PLACE_DIR)/netlist.v $(LEC_PLACE_DIR)/broken/netlist.v; then echo "no cell was changed"; exit 1; fi
+	sed -e 's#$(LEC_PLACE_NAME)/netlist.v#$(LEC_PLACE_NAME)/broken/netlist.v#' \
+	    -e 's#$(LEC_PLACE_NAME)/report.json#$(LEC_PLACE_NAME)/broken/report.json#' \
+	    -e 's#$(LEC_PLACE_NAME)/eqcheck.log#$(LEC_PLACE_NAME)/broken/eqcheck.log#' \
+	    $(LEC_PLACE_DIR)/job.yaml > $(LEC_PLACE_DIR)/broken/job.yaml
+	cd $(BUILD_REAL) && if $(EQCHECK) --config $(LEC_PLACE_NAME)/broken/job.yaml; then \
+	    echo "eqcheck passed a broken netlist"; exit 1; else echo "eqcheck exit $$?: the broken netlist fails, as it must"; fi
