@@ -33,7 +33,7 @@ early: $(PNR_DIR)/5_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def
 
 # Everything that CI runs on a landing
-ci: ci-signoff place lec early check-floorplan check-floorplan-fails
+ci: ci-signoff place lec-place early check-floorplan check-floorplan-fails
 
 clean:
 	rm -rf build/*
