@@ -39,3 +39,13 @@ on their typical-only model and are estimates.
      - not run
      - 8,656
      - ``p01_replay_arrangement.rst``
+   * - P02
+     - ``BUF_DEPTH`` 4, 45,929 cells, commit a984925
+     - placement in a clean checkout (CI)
+     - +114.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,573
+     - ``p02_ci_placement.rst``
