@@ -49,3 +49,13 @@ on their typical-only model and are estimates.
      - not run
      - 9,573
      - ``p02_ci_placement.rst``
+   * - R01
+     - ``BUF_DEPTH`` 4, 45,929 cells
+     - detailed route, GDS, partial sign-off (placement, routing, slack, electrical)
+     - +66.5 (sign-off, extracted)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 10,031
+     - ``r01_first_route.rst``
