@@ -99,3 +99,11 @@ lec-place-fails: $(LEC_PLACE_DIR)/job.yaml
 	    $(LEC_PLACE_DIR)/job.yaml > $(LEC_PLACE_DIR)/broken/job.yaml
 	cd $(BUILD_REAL) && if $(EQCHECK) --config $(LEC_PLACE_NAME)/broken/job.yaml; then \
 	    echo "eqcheck passed a broken netlist"; exit 1; else echo "eqcheck exit $$?: the broken netlist fails, as it must"; fi
+
+# Fail early when a tool that the build names is missing
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) signoff openroad verilator; do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools present"
