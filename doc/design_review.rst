@@ -46,7 +46,7 @@ that covers it.
      - Each unit requests its clock during reset and one cycle after, while it
        holds a flit, a credit or free-slot update, an owed or unacknowledged
        item or a running timer, and on every input event.
-     - Poppy run from an unknown state, bench runs ``core_reset`` and
+     - four-state simulation from an unknown state, bench runs ``core_reset`` and
        ``credits``, credit assertions in the RTL
    * - R4
      - The 128-bit replay store had no room for a virtual-channel number.

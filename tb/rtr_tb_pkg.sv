@@ -1,4 +1,4 @@
-// Bench types and helpers
+// Bench types and functions
 `timescale 1ns/1ps
 package rtr_tb_pkg;
 
