@@ -472,3 +472,52 @@ activity (run P01), and the static drop estimate at that power, with bumps
 assumed at a 40 um pitch on each rail, was 1.7% on VDD and 1.6% on VSS against
 the limit of 3%. The grid is therefore built up to M9 from the first floorplan.
 The sign-off figure needs the workload's activity.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the link edges inward. Each link's pins
+spread over the middle of its own edge, its replay pair stands about 20 um
+inside that edge, and its link unit and input buffer fill the band between the
+pins and the pair. The four reorder macros stand in one row 20 um above the south
+edge, behind the local port's pins on the west half, and the south replay pair
+behind the south link pins on the east half. The allocator and the crossbar's
+wiring take the centre, which holds no macro. The scripts in ``flow/`` find the
+macros by master name and pair the two halves of each store by their shared
+address and enable nets, so no instance name is written into them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (run P02)
+   * - core
+     - 190.512 x 172.800 um, aspect ratio 1.103
+   * - die
+     - 194.832 x 177.120 um
+   * - starting utilization
+     - 53.10%
+   * - macro orientation
+     - left half R0, right half MY, so that each half's pins face outward
+   * - halo
+     - 2 um, with a soft placement blockage in any channel under 10 um
+   * - pins
+     - north and south on M5 and M7, east and west on M4 and M6, at least
+       0.384 um apart, each link spread over its own stretch
+   * - power grid
+     - M1 and M2 rails, M5 straps 0.12 um at 5.4 um pitch, M6 straps 0.288 um at
+       10.8 um, M8 and M9 straps 1.6 um at 6 um, M5 straps at 2.16 um over each
+       macro joined to its M4 pins and up to M8
+   * - taps
+     - every 25 um
+   * - routing layers
+     - signals M1 to M7, power alone on M8 and M9
+
+Run P01 compared this arrangement with replay pairs flush against their edges
+and kept the set-back one, whose bands are 10 to 16 points less dense and run out
+of tracks about five times later.
+
+The clock tree is built from the middle of the south edge. The seven unit clock
+gates sit near its root, and the SRAM clock pins are hung on their unit's gated
+branch after the tree is built, with the replay macros clocked ahead of the
+flops (R10).
