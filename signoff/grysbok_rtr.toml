@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/grysbok_rtr.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/9_final.def"
+gds = "build/pnr/9_final.gds"
 
 [[mode]]
 name = "func"
