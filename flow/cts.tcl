@@ -58,7 +58,8 @@ estimate_parasitics -placement
 proc clock_buffer {name} {
   global macro_clock_driver
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_driver] $name]
+  # Name the buffer apart from its net, since a netlist cannot hold a cell and a wire of one name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_driver] "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
