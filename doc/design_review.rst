@@ -100,6 +100,7 @@ that covers it.
      - Replay macro clocks about 60 ps early. Only short reorder address paths
        are padded.
      - fast-corner hold report at the macro pins after clock tree synthesis
+       (run R01: 59 hold buffers on 57 SRAM pins)
    * - S1
      - A retrain of a link between two healthy nodes restarted both ends at
        sequence 0 and lost every unacknowledged flit for good.

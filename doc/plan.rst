@@ -319,7 +319,12 @@ unit. The receivers' input registers and the register block's core side run on
 the ungated clock. Synthesis adds fine clock gates on enabled registers. Every
 SRAM clock is behind its unit's gate. The replay macros are clocked about 60 ps
 early, because their input paths have about 1 ns of setup slack and their 50 ps
-hold would otherwise need delay cells on some 600 pins.
+hold would otherwise need delay cells on some 600 pins. The reorder banks are
+clocked about 20 ps early as well, because their short hold paths are the write
+data, which keep over 300 ps of setup slack. In run R01 the replay macros came
+43 to 59 ps early and the reorder banks 10 to 13 ps early at the slow corner,
+and hold repair put 59 buffers on 57 SRAM pins, nearly all on the reorder
+banks.
 
 Each reset pin enters a two-flop synchronizer of plain flip-flops in its own
 domain. Every register has a synchronous reset or none, since no ASAP7 scan flop
