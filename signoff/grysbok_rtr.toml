@@ -24,6 +24,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, which this slave serves alike; every register field ends at bit 12, so higher write-data bits are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["loc_in_flit[112]", "loc_in_flit[113]", "loc_in_flit[114]", "loc_in_flit[115]", "loc_in_flit[116]", "loc_in_flit[117]", "loc_in_flit[118]", "loc_in_flit[119]", "loc_in_flit[120]", "loc_in_flit[121]", "loc_in_flit[122]", "loc_in_flit[123]", "loc_in_flit[124]", "loc_in_flit[125]"]
+reason = "the local port writes the flit index and sequence fields of every host flit itself"
+
 # Resets
 [[crossing]]
 scheme = "reset"
