@@ -59,3 +59,13 @@ on their typical-only model and are estimates.
      - 0
      - 10,031
      - ``r01_first_route.rst``
+   * - S02
+     - ``BUF_DEPTH`` 4, 45,929 cells, commit 5173cb9
+     - whole sign-off, unfinished
+     - +66.5 (sign-off, extracted)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 359 (M6.W.2)
+     - 10,031
+     - ``s02_first_signoff.rst``
