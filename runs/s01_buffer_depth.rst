@@ -49,3 +49,18 @@ three cycles for each channel, as planned, but a link stream collapses to about
 0.27 flits per cycle, because a full channel is answered with a negative
 acknowledgement and go-back-N then costs a round trip. The unit test of the link
 pair showed this. Depth 3 and 4 carry one flit per cycle.
+
+Withdrawn memory
+----------------
+
+The platform copy that ``scripts/tech_setup.sh`` builds holds no view of
+fakeram_256x128. A one-line module that instantiates it was read against the copy
+once by synthesis and once by the router, and both stopped:
+
+.. code-block:: text
+
+   ERROR: [SV-001] probe.v:2: there is no module, interface, program or
+   primitive 'fakeram_256x128'
+   [ERROR ORD-2013] instance store LEF master fakeram_256x128 not found.
+
+The same synthesis command against the stock platform exits 0.
