@@ -61,7 +61,7 @@ set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
-set m8_width 1.6
+set m8_width 0.6
 set m8_pitch 6.0
 set m9_width 1.6
 set m9_pitch 6.0
