@@ -30,14 +30,14 @@ $(PLATFORM_STAMP): scripts/tech_setup.sh FORCE
 
 # Run the sign-off checks that need only the sources
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Hold the placed design's constraints and taps to the limits
 early: $(PNR_DIR)/5_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def
 
 # Everything that CI runs on a landing
-ci: ci-signoff place lec-place early check-floorplan check-floorplan-fails
+ci: ci-signoff four-state four-state-fails place lec-place early check-floorplan check-floorplan-fails
 
 clean:
 	rm -rf build/*
@@ -60,3 +60,33 @@ bump-sources-check: $(BUMP_SOURCES)
 	@grep '^sources\.' $(SIGNOFF_CONFIG) | diff - $(BUMP_SOURCES) > /dev/null \
 	    || { echo "the feed points in $(SIGNOFF_CONFIG) differ from $(BUMP_SOURCES)"; exit 1; }
 	@echo "feed points match the routed grid"
+
+# Full sign-off: the layout and its views, the project's own checks, then the
+# sign-off command. Every check runs even when an earlier one fails, and the
+# summary names each verdict.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS = check-floorplan bump-sources-check macro-report slvt-share views-check four-state scan-shift latency-routed idle-power
+OWN_CHECKS_FAILING = check-floorplan-fails macro-report-fails slvt-share-fails views-check-fails four-state-fails scan-shift-fails idle-power-fails
+SIGNOFF_SUMMARY = build/signoff_summary.txt
+
+.PHONY: signoff own-checks own-checks-fail
+
+own-checks:
+	@mkdir -p build; : > $(SIGNOFF_SUMMARY); failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; failed="$$failed $$check"; fi; \
+	    printf '%-24s %s\n' $$check $$verdict >> $(SIGNOFF_SUMMARY); \
+	done; \
+	cat $(SIGNOFF_SUMMARY); test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
+# Show each own check failing on its bad input
+own-checks-fail:
+	@failed=""; for check in $(OWN_CHECKS_FAILING); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; test -z "$$failed" || { echo "these checks did not fail on their bad input:$$failed"; exit 1; }
+
+signoff: final views
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	echo "own checks:"; cat $(SIGNOFF_SUMMARY); exit $$status
