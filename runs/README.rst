@@ -69,3 +69,13 @@ on their typical-only model and are estimates.
      - 359 (M6.W.2)
      - 10,031
      - ``s02_first_signoff.rst``
+   * - S03
+     - ``BUF_DEPTH`` 4, 45,929 cells, M8 straps 0.6 um, commit 078bf01
+     - whole sign-off with the bump feed, and the own checks
+     - +64.2 (sign-off, extracted)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 10,035
+     - ``s03_signoff.rst``
