@@ -625,7 +625,9 @@ Until a configuration with ``CONFIG_VALID`` set has arrived, ``loc_in_ready``
 stays low and every link unit stays in the restart state, sending restart
 requests. After it, the links restart with their neighbours (see `Link
 restart`_), the stamping entries and reorder contexts start at 0, and host
-traffic is taken.
+traffic is taken. ``loc_in_ready`` rises without waiting for a flit to be
+offered, within 64 ``core_clk`` cycles of the end of the write that sets
+``CONFIG_VALID``.
 
 Neighbours of a node whose core was reset must have their entries for it
 cleared, by ``CLEAR_NODE`` or by the full recovery, before they send to it

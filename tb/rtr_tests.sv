@@ -2205,6 +2205,18 @@ package rtr_tests_pkg;
       reg_write(REG_TIMEOUT, 32'h200);
       reg_write(REG_CTRL, 32'hFFFF_FFFD);
       reg_expect(REG_CTRL, 32'h1);
+
+      // CONFIG_VALID alone changed, and no host flit is offered
+      begin
+        int waited;
+        waited = 0;
+        while (dut_loc_in_ready !== 1'b1 && !host.in_valid && waited < 64) begin
+          cycles(1);
+          waited++;
+        end
+        if (dut_loc_in_ready !== 1'b1 && !host.in_valid)
+          fail("loc_in_ready still low 64 cycles after CONFIG_VALID alone was set");
+      end
       wait_running("regs");
       host.judge = 1;
       reg_write(REG_ID, 32'h0);
