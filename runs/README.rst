@@ -79,3 +79,13 @@ on their typical-only model and are estimates.
      - 0
      - 10,035
      - ``s03_signoff.rst``
+   * - S04
+     - the S03 layout, commit d2dc22f (bench of e4bf15f for the mutants)
+     - whole sign-off with ``--record``: SIGNOFF PASS
+     - +64.2 (sign-off, extracted)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 10,035
+     - ``s04_record.rst``
