@@ -6,6 +6,10 @@ setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty, hold at the fast corner. Figures that involve the SRAM macros rest
 on their typical-only model and are estimates.
 
+``signoff.csv`` holds the main figures of the last sign-off run with
+``--record``. The sign-off command writes it, and its record check compares
+every later run with it.
+
 .. list-table::
    :header-rows: 1
 
