@@ -93,3 +93,13 @@ every later run with it.
      - 0
      - 10,035
      - ``s04_record.rst``
+   * - S05
+     - commit 595875a, a clean checkout
+     - ``make signoff``: own checks and whole sign-off, SIGNOFF PASS
+     - +64.2 (sign-off, extracted)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 10,035
+     - ``s05_clean_signoff.rst``
