@@ -8,7 +8,7 @@ layout stage, the hand-off views, the project's own checks and the whole
 sign-off in 60 minutes, and exited 0.
 
 The routed DEF that it built is byte for byte the one of S03 and S04
-(``sha256`` 1f4828bf...), so the record of figures matched on all 22 figures.
+(``sha256`` 1f4828bf...), and the record check passed on every item.
 
 .. code-block:: text
 
