@@ -476,7 +476,16 @@ The plan estimated 40 to 60 mW of cells and 36 mW of macros (3 mW each), near
 activity (run P01), and the static drop estimate at that power, with bumps
 assumed at a 40 um pitch on each rail, was 1.7% on VDD and 1.6% on VSS against
 the limit of 3%. The grid is therefore built up to M9 from the first floorplan.
-The sign-off figure needs the workload's activity.
+At the workload's activity the routed block draws 86.2 mW at TT, and sign-off
+reads 1.60% on VDD and 2.75% on VSS when each rail is fed at those bumps (run
+S05). The worst VSS point is the reorder bank in the south-west corner, about
+30 um from the nearest VSS bump, so the figure must be checked again against
+the chip's real bump map.
+
+The M8 straps are 0.6 um wide. The grid joins M5 to M8 with one via stack, and
+the stack's landing on M6 is as tall as the M8 strap is wide, while M6 may be at
+most 640 nm tall (rule M6.W.2). M8 carries current only the 3 um between the M9
+straps of the two rails, so its width matters little to the drop.
 
 Floorplan
 ---------
@@ -511,8 +520,8 @@ address and enable nets, so no instance name is written into them.
        0.384 um apart, each link spread over its own stretch
    * - power grid
      - M1 and M2 rails, M5 straps 0.12 um at 5.4 um pitch, M6 straps 0.288 um at
-       10.8 um, M8 and M9 straps 1.6 um at 6 um, M5 straps at 2.16 um over each
-       macro joined to its M4 pins and up to M8
+       10.8 um, M8 straps 0.6 um and M9 straps 1.6 um at 6 um, M5 straps at
+       2.16 um over each macro joined to its M4 pins and up to M8
    * - taps
      - every 25 um
    * - routing layers
