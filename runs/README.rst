@@ -103,3 +103,13 @@ every later run with it.
      - 0
      - 10,035
      - ``s05_clean_signoff.rst``
+   * - S06
+     - commit 7e79c60, the S05 layout
+     - whole sign-off with ``--release``: SIGNOFF PASS
+     - +64.2 (sign-off, extracted)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 10,035
+     - ``s06_release.rst``
