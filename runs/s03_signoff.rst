@@ -73,6 +73,30 @@ assumed bump map the nearest VSS bump is 30 um away there, since the VSS grid
 starts at 40 um from the die's edge. The figure depends on that map, which the
 chip team has not fixed yet. It is 0.25 points under the limit.
 
+Clock tree
+----------
+
+The flow's clock report (``build/pnr/reports/9_final_clock.rpt``) on this
+layout gives the insertion and skew of each clock, the lead of each SRAM clock
+over its branch, the port registers against the mean arrival, and the hold
+buffers at the macro pins:
+
+.. code-block:: text
+
+   clock core_clk func_slow registers 14693 insertion_mean_ps 264.5 min_ps 250.4 max_ps 277.7 skew_ps 27.3
+   clock core_clk func_fast registers 14693 insertion_mean_ps 163.7 min_ps 152.5 max_ps 171.1 skew_ps 18.6
+   clock hclk     func_slow registers   428 insertion_mean_ps 123.5 min_ps 120.0 max_ps 125.4 skew_ps  5.5
+   sram u_link_e.u_replay_store.high.macro func_slow branch link_e  arrival_ps 205.2 lead_ps +60.7
+   sram u_link_n.u_replay_store.high.macro func_slow branch link_n  arrival_ps 214.1 lead_ps +47.3
+   sram u_reorder.bank0.high.macro         func_slow branch reorder arrival_ps 252.5 lead_ps +11.3
+   port_registers func func_slow registers 1880 worst_from_mean_ps -14.1 over_30_ps 0
+   sram_buffers total pins 61 buffers 64
+
+The replay macros lead their branches by 47 to 61 ps at SS, against the 60 ps
+of the plan, and the reorder banks by 11 to 14 ps. Sign-off's own clock check
+found every port register within its bound of the mean arrival at all three
+corners (worst 13.8 ps against 58.8 ps on ``core_clk``).
+
 Own checks
 ----------
 
