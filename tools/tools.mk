@@ -100,6 +100,14 @@ lec-place-fails: $(LEC_PLACE_DIR)/job.yaml
 	cd $(BUILD_REAL) && if $(EQCHECK) --config $(LEC_PLACE_NAME)/broken/job.yaml; then \
 	    echo "eqcheck passed a broken netlist"; exit 1; else echo "eqcheck exit $$?: the broken netlist fails, as it must"; fi
 
+# Routed netlist against the RTL: the chains as ordered on the clock tree, their
+# lock-up latches and every hold cell, with scan held off as above
+FINAL_NETLIST = $(PNR_DIR)/9_final.v
+
+.PHONY: lec-final
+lec-final: $(FINAL_NETLIST)
+	$(MAKE) lec-place PLACED_NETLIST=$(FINAL_NETLIST) LEC_PLACE_NAME=lec_final$(DEPTH_SUFFIX)
+
 # Fail early when a tool that the build names is missing
 .PHONY: tools-present
 tools-present:
