@@ -35,10 +35,16 @@ set wire_price 0.2
 
 # Timing repair
 set setup_margin 0
-set hold_margin 16
+# Each stage repairs hold to 10 ps, the hand-off margin, plus what its own
+# estimate loses on the way to sign-off: the 95th percentile of the loss over
+# the endpoints that the stage left within 10 ps above its margin, rounded up
+# (plan, Hold margin). The post-route ECO closes the rest on sign-off's own
+# extraction. After the clock tree: 2.7 ps lost.
+set hold_margin 13
 # The platform bars every cell under 1x drive, the delay cells among them.
 # Hold repair alone may use these, since each pads more than the smallest buffer.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# At global route: 1.9 ps lost
 set route_hold_margin 12
 
 # Global routing
@@ -49,7 +55,8 @@ set droute_setup_floor -30
 set droute_time_limit 7200
 set droute_end_iteration 64
 set routed_repair_rounds 3
-set routed_hold_margin 14
+# After detailed routing, on the router's own extraction: 1.2 ps lost
+set routed_hold_margin 12
 
 # Post-route ECO
 # Flat timing at a parent reads hold inside the block 4 to 6 ps worse than the

@@ -147,6 +147,32 @@ proc clock_port {iterm} {
   return {}
 }
 
+# A flop fed from a port or from another domain is a synchronizer's first
+# stage, and no chain may end on one.
+proc is_first_stage {inst flop_domain} {
+  set net [net_source [[$inst findITerm D] getNet]]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[dict exists $flop_domain $driver] && [dict get $flop_domain $driver] ne [dict get $flop_domain $inst]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A lock-up latch of a scan hop. Timing repair may resize it or change its
+# threshold, so any latch of the family counts.
+proc is_lockup_latch {inst} {
+  global lockup_latch
+  regexp {^([A-Z]+)x} $lockup_latch -> family
+  return [string match "${family}x*" [[$inst getMaster] getName]]
+}
+
 # Name a store by the output port that its read data reaches first
 proc store_port {macros} {
   set visited [dict create]

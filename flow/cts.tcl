@@ -1,7 +1,6 @@
-# Clock tree
+# Clock tree, before the scan chains are ordered on it and timing is repaired
 
 source [file join [file dirname [info script]] backend.tcl]
-source [file join [file dirname [info script]] clock_report.tcl]
 open_scenes 5_place
 estimate_parasitics -placement
 read_modes 0
@@ -200,16 +199,4 @@ detailed_placement
 estimate_parasitics -placement
 read_modes 1
 report_figures 6_cts_tree
-
-# Repair setup and hold in both modes, then the slews of hold cells that
-# drive both reorder banks
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
-repair_design
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_figures 6_cts
-report_paths 6_cts
-report_clock_tree $pnr_dir/reports/6_cts_clock.rpt
-save_stage 6_cts
+save_stage 6_cts_tree

@@ -24,10 +24,12 @@ PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC
     PNR_DIR=$(PNR_DIR) REPLAY_ARRANGEMENT=$(REPLAY_ARRANGEMENT) NETLIST_STAGE=$(basename $(@F))
 CHECK_ENV = $(PNR_ENV) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan place cts groute droute eco final layout-image-routed bands ir-estimate layout-image check-floorplan check-floorplan-fails r9-compare pnr-force
+.PHONY: check-scan check-scan-fails floorplan place cts-tree scan-order cts groute droute eco final layout-image-routed bands ir-estimate layout-image check-floorplan check-floorplan-fails r9-compare pnr-force
 
 floorplan: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/5_place.odb
+cts-tree: $(PNR_DIR)/6_cts_tree.odb
+scan-order: $(PNR_DIR)/6_scan_order.odb
 cts: $(PNR_DIR)/6_cts.odb
 groute: $(PNR_DIR)/7_groute.odb
 droute: $(PNR_DIR)/8_droute.odb
@@ -86,11 +88,24 @@ $(PNR_DIR)/4_scan_stitch.odb: $(PNR_DIR)/3_pdn.odb $(PNR_SUMS)/scan_stitch.sum
 $(PNR_DIR)/5_place.odb: $(PNR_DIR)/4_scan_stitch.odb $(PNR_SUMS)/place.sum
 	$(call run_stage,flow/place.tcl,5_place)
 
-$(PNR_SUMS)/cts.sum: $(PNR_BACKEND) flow/cts.tcl flow/clock_report.tcl pnr-force
+$(PNR_SUMS)/cts_tree.sum: $(PNR_BACKEND) flow/cts.tcl pnr-force
 	$(content_sum)
 
-$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/5_place.odb $(PNR_SUMS)/cts.sum
-	$(call run_stage,flow/cts.tcl,6_cts)
+$(PNR_DIR)/6_cts_tree.odb: $(PNR_DIR)/5_place.odb $(PNR_SUMS)/cts_tree.sum
+	$(call run_stage,flow/cts.tcl,6_cts_tree)
+
+# The chains are ordered again on the built tree, before any hold repair
+$(PNR_SUMS)/scan_order.sum: $(PNR_BACKEND) flow/scan_order.tcl pnr-force
+	$(content_sum)
+
+$(PNR_DIR)/6_scan_order.odb: $(PNR_DIR)/6_cts_tree.odb $(PNR_SUMS)/scan_order.sum
+	$(call run_stage,flow/scan_order.tcl,6_scan_order)
+
+$(PNR_SUMS)/cts.sum: $(PNR_BACKEND) flow/cts_repair.tcl flow/clock_report.tcl pnr-force
+	$(content_sum)
+
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/6_scan_order.odb $(PNR_SUMS)/cts.sum
+	$(call run_stage,flow/cts_repair.tcl,6_cts)
 
 $(PNR_SUMS)/groute.sum: $(PNR_BACKEND) flow/groute.tcl pnr-force
 	$(content_sum)
@@ -179,6 +194,21 @@ check-floorplan-fails: $(PNR_DIR)/5_place.def $(PNR_DIR)/2_scan_swap.def
 	grep -q 'orientation' $(PNR_DIR)/logs/check_floorplan_fails.log
 	grep -q 'link_n_in_flit\[0\]' $(PNR_DIR)/logs/check_floorplan_fails.log
 	@echo "the check failed on the broken layout, as it must"
+
+# The scan rules on the routed layout, where the chains have their final order
+check-scan: $(PNR_DIR)/9_final.def
+	$(CHECK_ENV) CHECK_STAGE=scan CHECK_DEF=$(PNR_DIR)/9_final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Show the scan rules failing on a copy where one flop of chain 3 has lost its scan input
+check-scan-fails: $(PNR_DIR)/9_final.def
+	python3 scripts/break_scan_def.py $(PNR_DIR)/9_final.def $(PNR_DIR)/reports/scan_chains.txt $(PNR_DIR)/broken_scan.def
+	if $(CHECK_ENV) CHECK_STAGE=scan CHECK_DEF=$(PNR_DIR)/broken_scan.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/logs/check_scan_fails.log 2>&1; then \
+	    echo "the check passed a broken chain"; exit 1; fi
+	grep -E '^FAIL' $(PNR_DIR)/logs/check_scan_fails.log
+	grep -q 'more than one flop apart' $(PNR_DIR)/logs/check_scan_fails.log
+	grep -q 'lie in no chain' $(PNR_DIR)/logs/check_scan_fails.log
+	@echo "the scan rules failed on the broken chain, as they must"
 
 # Place both replay arrangements and compare their bands
 r9-compare:

@@ -1,4 +1,5 @@
-# Scan chain stitching
+# Scan chain stitching, by location after a rough global placement. The
+# chains are ordered again on the clock tree (flow/scan_order.tcl).
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 3_pdn
@@ -34,24 +35,6 @@ foreach inst [$block getInsts] {
 }
 dict for {port flops} $domains {
   puts "[llength $flops] scan flops on $port"
-}
-
-# A flop fed from a port or from another domain is a synchronizer's first
-# stage, and no chain may end on one.
-proc is_first_stage {inst flop_domain} {
-  set net [net_source [[$inst findITerm D] getNet]]
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {[dict exists $flop_domain $driver] && [dict get $flop_domain $driver] ne [dict get $flop_domain $inst]} {
-        return 1
-      }
-    }
-  }
-  return 0
 }
 
 # Share the chains among the domains by flop count
@@ -167,7 +150,7 @@ proc scan_out_input {bterm} {
 # Stitch each chain from its scan input to its scan output
 set buffer_master [$db findMaster $scan_buffer]
 file mkdir $pnr_dir/reports
-set order_file [open $pnr_dir/reports/scan_chains.txt w]
+set order_file [open $pnr_dir/reports/scan_chains_stitch.txt w]
 set index 0
 foreach entry $chains {
   lassign $entry port chain

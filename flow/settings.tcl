@@ -101,6 +101,11 @@ set scan_out_port scan_out
 set scan_buffer BUFx2_ASAP7_75t_L
 set scan_inverter INVx2_ASAP7_75t_L
 set scan_strip_width 12.0
+# Lock-up latch, open while the clock is low, for a hop that passes from an
+# early clock branch to a later one
+set lockup_latch DLLx1_ASAP7_75t_L
+# A chain keeps to a region of its own: its hops average at most this far
+set scan_hop_limit 10.0
 
 # Placement
 set place_density 0.60

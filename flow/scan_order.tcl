@@ -1,0 +1,480 @@
+# Scan chain order on the clock tree
+#
+# The chains were stitched by location before the tree existed, so most hops
+# launch and capture on unrelated clock branches, and hold repair padded them.
+# Here, after the tree and before any hold repair, each domain's flops are
+# cut into compact regions of equal count, one chain each. Within a chain the
+# flops are grouped by clock gate, by the buffer above their leaf net and by
+# leaf net, and ordered by falling clock arrival at the fast corner, so that
+# no hop captures on a later clock than it launches. Each hop that passes
+# from one leaf net to another and still misses the stage's hold margin at
+# the fast corner gets one lock-up latch, open while the clock is low, on the
+# launching flop's leaf net. The scan ports keep their chains.
+
+source [file join [file dirname [info script]] backend.tcl]
+open_corner 6_cts_tree $bc_corner_tag
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+read_modes 1
+set scene shift_$bc_corner_tag
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set scan_masters [dict values $scan_swap_map]
+
+proc center_of {inst} {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+proc is_scan_flop {inst} {
+  global scan_masters
+  return [expr {[lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0}]
+}
+
+# Late rising clock arrival at a flop, at the fast corner
+proc clock_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+# The buffer or gate that drives a clock net, and the clock gate above it
+proc clock_parent {net} {
+  set driver [net_driver $net]
+  return [expr {$driver eq {} ? "none" : [$driver getName]}]
+}
+
+proc clock_gate_above {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      return none
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no clock gate or port above [$net getName]"
+}
+
+# ---------------------------------------------------------------------------
+# The chains as stitched: each one's head net (the net on its first scan
+# input) and tail pin (what carries its last flop to the scan output)
+
+proc chain_head {index} {
+  global scan_in_port
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} {
+        if {$inverted} {
+          error "$scan_in_port\[$index\] reaches its chain inverted"
+        }
+        return [list $net [$iterm getInst]]
+      }
+    }
+    set next {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} $master]} {
+        set next [[output_iterm [$iterm getInst]] getNet]
+        set inverted [expr {$inverted ^ [string match INV* $master]}]
+      }
+    }
+    if {$next eq {}} {
+      break
+    }
+    set net $next
+  }
+  error "$scan_in_port\[$index\] reaches no scan input through buffers and inverter pairs"
+}
+
+proc chain_tail {index} {
+  global scan_out_port
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "$scan_out_port\[$index\]"]
+  set net [$bterm getNet]
+  set pin [list bterm $bterm]
+  set inverted 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      break
+    }
+    if {[is_scan_flop $driver]} {
+      if {$inverted} {
+        error "$scan_out_port\[$index\] reads its chain inverted"
+      }
+      return [list $pin $driver]
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set inverted [expr {$inverted ^ [string match INV* $master]}]
+    set input [$driver findITerm A]
+    set pin [list iterm $input]
+    set net [$input getNet]
+  }
+  error "$scan_out_port\[$index\] is not driven by a scan flop through buffers and inverter pairs"
+}
+
+set heads {}
+set tails {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  lappend heads [lindex [chain_head $index] 0]
+  lappend tails [lindex [chain_tail $index] 0]
+}
+
+# ---------------------------------------------------------------------------
+# The flops of each domain, keyed by their clock
+
+set domains [dict create core_clk {} hclk {}]
+set flop_domain [dict create]
+set flop_key [dict create]
+set leaf_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {$port eq {}} {
+    error "the clock of [$inst getName] reaches no clock port"
+  }
+  dict lappend domains $port $inst
+  dict set flop_domain $inst $port
+  set leaf [[$inst findITerm CLK] getNet]
+  dict lappend leaf_flops $leaf $inst
+}
+
+# Mean arrival and place of each leaf net, its parent buffer and clock gate
+set leaf_arrival [dict create]
+set leaf_center [dict create]
+set leaf_parent [dict create]
+set leaf_gate [dict create]
+set flop_arrival [dict create]
+dict for {leaf flops} $leaf_flops {
+  set sum 0.0
+  set sx 0.0
+  set sy 0.0
+  foreach inst $flops {
+    set arrival [clock_arrival $inst]
+    dict set flop_arrival $inst $arrival
+    set sum [expr {$sum + $arrival}]
+    lassign [center_of $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $flops]
+  dict set leaf_arrival $leaf [expr {$sum / $count}]
+  dict set leaf_center $leaf [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  dict set leaf_parent $leaf [clock_parent $leaf]
+  dict set leaf_gate $leaf [clock_gate_above $leaf]
+}
+puts "[dict size $leaf_flops] leaf nets carry scan flops"
+
+# ---------------------------------------------------------------------------
+# Regions: cut a domain's flops in two along the longer side, by the place of
+# their leaf net so that a leaf stays whole where it can, with counts in
+# proportion to the chains on each side, until each part is one chain.
+
+proc split_region {flops chains} {
+  global leaf_center
+  if {$chains == 1} {
+    return [list $flops]
+  }
+  set xs {}
+  set ys {}
+  foreach inst $flops {
+    lassign [dict get $leaf_center [[$inst findITerm CLK] getNet]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    lassign [dict get $leaf_center $leaf] x y
+    lappend keyed [list [expr {$axis == 0 ? $x : $y}] [$leaf getName] [$inst getName] $inst]
+  }
+  set sorted [lmap item [lsort -real -index 0 [lsort -index 2 [lsort -index 1 $keyed]]] {lindex $item 3}]
+  set first [expr {$chains / 2}]
+  set second [expr {$chains - $first}]
+  # Chain lengths differ by one flop at most: the first part takes the
+  # first chains' share of the domain's flops, rounded as the lengths are
+  set total [llength $sorted]
+  set base [expr {$total / $chains}]
+  set extra [expr {$total % $chains}]
+  set cut [expr {$first * $base + min($first, $extra)}]
+  return [concat [split_region [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_region [lrange $sorted $cut end] $second]]
+}
+
+# Share the chains among the domains by flop count, as the stitch did
+set chain_counts [dict create]
+dict for {port flops} $domains {
+  set count 0
+  for {set index 0} {$index < $scan_chain_count} {incr index} {
+    # The stitched chain tells which domain owns each scan port
+    if {[dict get $flop_domain [lindex [chain_head $index] 1]] eq $port} {
+      incr count
+    }
+  }
+  dict set chain_counts $port $count
+}
+
+# Order within a chain: clock gates by falling mean arrival, then the buffers
+# above the leaf nets, then the leaf nets, then the flops, each by falling
+# arrival
+proc chain_order {flops} {
+  global leaf_arrival leaf_parent leaf_gate flop_arrival
+  set gate_sum [dict create]
+  set gate_count [dict create]
+  set parent_sum [dict create]
+  set parent_count [dict create]
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    set gate [dict get $leaf_gate $leaf]
+    set parent [dict get $leaf_parent $leaf]
+    set arrival [dict get $flop_arrival $inst]
+    dict set gate_sum $gate [expr {[value_or $gate_sum $gate 0.0] + $arrival}]
+    dict incr gate_count $gate
+    dict set parent_sum $parent [expr {[value_or $parent_sum $parent 0.0] + $arrival}]
+    dict incr parent_count $parent
+  }
+  set keyed {}
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    set gate [dict get $leaf_gate $leaf]
+    set parent [dict get $leaf_parent $leaf]
+    lappend keyed [list \
+      [expr {-[dict get $gate_sum $gate] / [dict get $gate_count $gate]}] $gate \
+      [expr {-[dict get $parent_sum $parent] / [dict get $parent_count $parent]}] $parent \
+      [expr {-[dict get $leaf_arrival $leaf]}] [$leaf getName] \
+      [expr {-[dict get $flop_arrival $inst]}] [$inst getName] $inst]
+  }
+  # Sort by the last key first, so that the first key decides
+  foreach {index type} {7 ascii 6 real 5 ascii 4 real 3 ascii 2 real 1 ascii 0 real} {
+    set keyed [lsort -$type -index $index $keyed]
+  }
+  return [lmap item $keyed {lindex $item 8}]
+}
+
+proc value_or {table key fallback} {
+  if {[dict exists $table $key]} {
+    return [dict get $table $key]
+  }
+  return $fallback
+}
+
+# Build the chains, keeping each scan port's domain
+set chains [dict create]
+dict for {port flops} $domains {
+  set regions [split_region $flops [dict get $chain_counts $port]]
+  # Hand the regions to the domain's ports in the order of the old chains'
+  # first flops, nearest first, so that a port keeps a chain near its old one
+  set free_regions $regions
+  for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set first [lindex [chain_head $index] 1]
+    if {[dict get $flop_domain $first] ne $port} {
+      continue
+    }
+    lassign [center_of $first] fx fy
+    set best -1
+    set best_distance 0
+    for {set r 0} {$r < [llength $free_regions]} {incr r} {
+      set region [lindex $free_regions $r]
+      set sx 0.0
+      set sy 0.0
+      foreach inst $region {
+        lassign [center_of $inst] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set distance [expr {abs($sx / [llength $region] - $fx) + abs($sy / [llength $region] - $fy)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $r
+        set best_distance $distance
+      }
+    }
+    set chain [chain_order [lindex $free_regions $best]]
+    set free_regions [lreplace $free_regions $best $best]
+
+    # No chain ends on a synchronizer's first stage: move the last flop that
+    # is none to the end
+    for {set j [expr {[llength $chain] - 1}]} {$j >= 0} {incr j -1} {
+      if {![is_first_stage [lindex $chain $j] $flop_domain]} {
+        break
+      }
+    }
+    if {$j < 0} {
+      error "chain $index holds only synchronizer first stages"
+    }
+    if {$j != [llength $chain] - 1} {
+      set tail [lindex $chain $j]
+      set chain [concat [lreplace $chain $j $j] [list $tail]]
+    }
+    dict set chains $index $chain
+  }
+}
+if {[dict size $chains] != $scan_chain_count} {
+  error "[dict size $chains] chains built, $scan_chain_count expected"
+}
+
+# ---------------------------------------------------------------------------
+# Stitch again
+
+# Free every scan input and the scan outputs' tail pins
+foreach inst [dict keys $flop_domain] {
+  [$inst findITerm SI] disconnect
+}
+foreach tail $tails {
+  lassign $tail kind pin
+  $pin disconnect
+}
+
+proc qn_net {inst} {
+  set qn [$inst findITerm QN]
+  if {[$qn getNet] eq {}} {
+    $qn connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+  }
+  return [$qn getNet]
+}
+
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  set chain [dict get $chains $index]
+  set previous [lindex $heads $index]
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [qn_net $inst]
+  }
+  lassign [lindex $tails $index] kind pin
+  $pin connect $previous
+}
+
+# Remove the stitch's own nets that now carry nothing
+set removed 0
+foreach net [$block getNets] {
+  if {[string match *_scan_qn [$net getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    [lindex [$net getITerms] 0] disconnect
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "removed $removed stitch nets that carry nothing"
+
+# ---------------------------------------------------------------------------
+# Time the hops that pass between leaf nets, and give a lock-up latch to
+# each that misses the margin
+
+estimate_parasitics -placement
+
+proc hop_slacks {pairs} {
+  global scene
+  set pins [lmap pair $pairs {get_pins "[[lindex $pair 1] getName]/SI"}]
+  set slacks [dict create]
+  if {[llength $pins] == 0} {
+    return $slacks
+  }
+  foreach path_end [find_timing_paths -to $pins -path_delay min -scenes $scene \
+      -group_path_count [expr {[llength $pins] + 10}] -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set slacks [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
+  }
+  return $slacks
+}
+
+set crossings {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  set chain [dict get $chains $index]
+  for {set j 1} {$j < [llength $chain]} {incr j} {
+    set launch [lindex $chain [expr {$j - 1}]]
+    set capture [lindex $chain $j]
+    if {[[$launch findITerm CLK] getNet] ne [[$capture findITerm CLK] getNet]} {
+      lappend crossings [list $launch $capture $index]
+    }
+  }
+}
+set slacks [hop_slacks $crossings]
+
+set latch_master [$db findMaster $lockup_latch]
+if {$latch_master eq {}} {
+  error "no lock-up latch cell $lockup_latch"
+}
+set latches [dict create]
+set count 0
+foreach crossing $crossings {
+  lassign $crossing launch capture index
+  set si [get_full_name [get_pins "[$capture getName]/SI"]]
+  if {![dict exists $slacks $si]} {
+    error "no hold path to $si"
+  }
+  if {[dict get $slacks $si] >= $hold_margin} {
+    continue
+  }
+  set name "scan_lockup_$count"
+  set latch [odb::dbInst_create $block $latch_master $name]
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect [[$launch findITerm QN] getNet]
+  set q_net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $q_net
+  [$capture findITerm SI] disconnect
+  [$capture findITerm SI] connect $q_net
+  set location [$launch getLocation]
+  $latch setLocation [lindex $location 0] [lindex $location 1]
+  $latch setPlacementStatus PLACED
+  dict set latches $capture $name
+  incr count
+}
+puts "[llength $crossings] hops pass between leaf nets, $count of them under $hold_margin ps got a lock-up latch"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Chain report: each chain's flops in order, with a lock-up latch named
+# ahead of the flop that it feeds
+
+set order_file [open $pnr_dir/reports/scan_chains.txt w]
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  set chain [dict get $chains $index]
+  set port [dict get $flop_domain [lindex $chain 0]]
+  puts $order_file "chain $index $port [llength $chain]"
+  foreach inst $chain {
+    if {[dict exists $latches $inst]} {
+      puts $order_file "    latch [dict get $latches $inst]"
+    }
+    puts $order_file "  [$inst getName]"
+  }
+}
+close $order_file
+
+set report [open $pnr_dir/reports/scan_order.rpt w]
+dict for {port flops} $domains {
+  set lengths {}
+  dict for {index chain} $chains {
+    if {[dict get $flop_domain [lindex $chain 0]] eq $port} {
+      lappend lengths [llength $chain]
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  puts $report [format "domain %s flops %d chains %d shortest %d longest %d" $port [llength $flops] \
+    [llength $lengths] $shortest $longest]
+  if {$longest - $shortest > 1} {
+    error "chain lengths on $port run from $shortest to $longest"
+  }
+}
+puts $report "leaf_nets [dict size $leaf_flops] crossings [llength $crossings] lockup_latches $count hold_margin_ps $hold_margin"
+close $report
+puts "wrote $pnr_dir/reports/scan_chains.txt and scan_order.rpt"
+
+report_figures 6_scan_order_stitched
+save_stage 6_scan_order
