@@ -100,8 +100,8 @@ ir-variants: $(addprefix ir-variant-,$(IR_VARIANTS))
 # sign-off command. Every check runs even when an earlier one fails, and the
 # summary names each verdict.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS = check-floorplan bump-sources-check macro-report slvt-share views-check four-state gates-idle scan-shift latency-rtl latency-routed idle-power
-OWN_CHECKS_FAILING = check-floorplan-fails macro-report-fails slvt-share-fails views-check-fails four-state-fails gates-idle-fails scan-shift-fails idle-power-fails \
+OWN_CHECKS = check-floorplan check-scan lec-final bump-sources-check macro-report slvt-share views-check four-state gates-idle scan-shift latency-rtl latency-routed idle-power
+OWN_CHECKS_FAILING = check-floorplan-fails check-scan-fails macro-report-fails slvt-share-fails views-check-fails four-state-fails gates-idle-fails scan-shift-fails idle-power-fails \
     hold-census-fails handoff-check-fails
 SIGNOFF_SUMMARY = build/signoff_summary.txt
 

@@ -155,6 +155,10 @@ proc classify {iterm} {
     set label "port register $pin"
   } elseif {[dict exists $flops $inst] && $pin eq "SI"} {
     set class scan
+  } elseif {[is_lockup_latch $inst] && $pin eq "D"} {
+    # A lock-up latch on a scan hop counts with the scan input behind it
+    set class scan
+    set label "lock-up latch D"
   } elseif {[dict exists $flops $inst] && $pin eq "D"} {
     set class data
   } else {
@@ -298,6 +302,16 @@ foreach inst $holds {
 }
 set hold_count [llength $holds]
 
+# Lock-up latches on the scan hops, counted apart from the hold cells
+set lockups 0
+set lockup_area 0.0
+foreach inst [$block getInsts] {
+  if {[is_lockup_latch $inst]} {
+    incr lockups
+    set lockup_area [expr {$lockup_area + [cell_area $inst]}]
+  }
+}
+
 # Write the report lines
 set lines {}
 lappend lines "Hold cell census of $pnr_dir/9_final.odb ([$block getName])"
@@ -314,7 +328,8 @@ lappend lines "                   through logic alone, or that reaches an output
 lappend lines "                   alone (get_fanout -endpoints_only, get_fanin -startpoints_only)."
 lappend lines "                   The clock, reset and scan enable ports (core_clk, hclk, core_rst_n,"
 lappend lines "                   hresetn, scan_en) are left out, scan_in and scan_out are kept."
-lappend lines "  scan inputs      SI pin of any other scan flop"
+lappend lines "  scan inputs      SI pin of any other scan flop, or D pin of a lock-up latch"
+lappend lines "                   on a scan hop ($lockup_latch, or a resized one)"
 lappend lines "  functional data  D pin of any other flop"
 lappend lines "  other            clock-gate enables, logic inputs and any other pin, named below"
 lappend lines "The unit is the first component of the sink instance's name. Flattened logic"
@@ -326,6 +341,8 @@ lappend lines [format "  %-40s %10d" "hold cells" $hold_count]
 lappend lines [format "  %-40s %10d" "chains (first cell behind no hold cell)" $roots]
 lappend lines [format "  %-40s %10d" "longest chain, cells" $longest]
 lappend lines [format "  %-40s %10.2f" "hold cell area, um2" $hold_area]
+lappend lines [format "  %-40s %10d" "lock-up latches on scan hops" $lockups]
+lappend lines [format "  %-40s %10.2f" "lock-up latch area, um2" $lockup_area]
 lappend lines [format "  %-40s %10d" "all cells (no macros, taps, fillers)" $all_cells]
 lappend lines [format "  %-40s %10.2f" "all cell area, um2" $all_area]
 lappend lines [format "  %-40s %10.2f" "share of all cells, %" [expr {100.0 * $hold_count / $all_cells}]]

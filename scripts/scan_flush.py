@@ -24,9 +24,13 @@ def read_chains(path):
                 sys.exit(f"{path}:{number}: chain {index} listed twice")
             if clock not in CLOCKS:
                 sys.exit(f"{path}:{number}: chain {index} on unknown clock {clock}")
-            current = {"clock": clock, "length": length, "flops": []}
+            current = {"clock": clock, "length": length, "flops": [], "latches": []}
             chains[index] = current
-        elif line.startswith("  ") and current is not None:
+        elif re.match(r"^    latch \S+$", line) and current is not None:
+            # A lock-up latch ahead of the next flop: open while the clock is
+            # low, it neither inverts nor adds a stage
+            current["latches"].append(line.split()[1])
+        elif re.match(r"^  \S+$", line) and current is not None:
             current["flops"].append(line.strip())
         else:
             sys.exit(f"{path}:{number}: unparsed line: {line}")
@@ -49,7 +53,7 @@ def write_plusargs(chains, out):
         lines.append(f"+chain{index}_inverted={chain['length'] % 2}")
     pathlib.Path(out).write_text("\n".join(lines) + "\n")
     for index, chain in sorted(chains.items()):
-        print(f"chain {index:2d} {chain['clock']:8s} {chain['length']:4d} flops")
+        print(f"chain {index:2d} {chain['clock']:8s} {chain['length']:4d} flops, {len(chain['latches'])} lock-up latches")
 
 
 def verilog_name(name):
