@@ -95,32 +95,47 @@ proc chain_head {index} {
   error "$scan_in_port\[$index\] reaches no scan input through buffers and inverter pairs"
 }
 
+# The tail pin is the input of the buffer that drives the scan output port,
+# or the port itself where a flop drives it. Nothing nearer the flop is moved:
+# repair may have shared the cells between the old last flop and the port
+# with functional loads, which must stay where they are.
 proc chain_tail {index} {
   global scan_out_port
   set block [ord::get_db_block]
   set bterm [$block findBTerm "$scan_out_port\[$index\]"]
   set net [$bterm getNet]
-  set pin [list bterm $bterm]
+  set driver [net_driver $net]
+  if {$driver eq {}} {
+    error "$scan_out_port\[$index\] has no driver"
+  }
+  if {[is_scan_flop $driver]} {
+    return [list [list bterm $bterm] $driver]
+  }
+  if {![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+    error "$scan_out_port\[$index\] is not driven by a buffer of its own"
+  }
+  set pin [$driver findITerm A]
+
+  # Check that the old chain reaches it through buffers and inverter pairs
   set inverted 0
+  set walk [$pin getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq {}} {
+    set source [net_driver $walk]
+    if {$source eq {}} {
       break
     }
-    if {[is_scan_flop $driver]} {
+    if {[is_scan_flop $source]} {
       if {$inverted} {
         error "$scan_out_port\[$index\] reads its chain inverted"
       }
-      return [list $pin $driver]
+      return [list [list iterm $pin] $source]
     }
-    set master [[$driver getMaster] getName]
+    set master [[$source getMaster] getName]
     if {![regexp {^(BUF|INV)} $master]} {
       break
     }
     set inverted [expr {$inverted ^ [string match INV* $master]}]
-    set input [$driver findITerm A]
-    set pin [list iterm $input]
-    set net [$input getNet]
+    set walk [[$source findITerm A] getNet]
   }
   error "$scan_out_port\[$index\] is not driven by a scan flop through buffers and inverter pairs"
 }
@@ -332,12 +347,21 @@ if {[dict size $chains] != $scan_chain_count} {
 # ---------------------------------------------------------------------------
 # Stitch again
 
-# Free every scan input and the scan outputs' tail pins
+# Free every scan input and the scan outputs' tail pins, and keep the nets
+# that they leave, whose drivers may now drive nothing
+set left_nets [dict create]
 foreach inst [dict keys $flop_domain] {
-  [$inst findITerm SI] disconnect
+  set si [$inst findITerm SI]
+  if {[$si getNet] ne {}} {
+    dict set left_nets [$si getNet] 1
+  }
+  $si disconnect
 }
 foreach tail $tails {
   lassign $tail kind pin
+  if {[$pin getNet] ne {}} {
+    dict set left_nets [$pin getNet] 1
+  }
   $pin disconnect
 }
 
@@ -360,16 +384,46 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
   $pin connect $previous
 }
 
-# Remove the stitch's own nets that now carry nothing
-set removed 0
-foreach net [$block getNets] {
-  if {[string match *_scan_qn [$net getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    [lindex [$net getITerms] 0] disconnect
-    odb::dbNet_destroy $net
-    incr removed
+# Sweep what the old order leaves driving nothing: the buffers, inverters
+# and hold cells that fed only scan inputs or a scan output, back to the flop,
+# and the stitch's own nets on QN pins that nothing reads now
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
   }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
 }
-puts "removed $removed stitch nets that carry nothing"
+
+set swept_cells 0
+set swept_nets 0
+set frontier [dict keys $left_nets]
+while {[llength $frontier] > 0} {
+  set frontier [lassign $frontier net]
+  if {[has_loads $net]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver ne {} && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    incr swept_cells
+    if {$input ne {}} {
+      lappend frontier $input
+    }
+  } elseif {$driver ne {} && [is_scan_flop $driver]} {
+    [$driver findITerm QN] disconnect
+  } elseif {$driver ne {}} {
+    continue
+  }
+  odb::dbNet_destroy $net
+  incr swept_nets
+}
+puts "swept $swept_cells cells and $swept_nets nets that the old order left driving nothing"
 
 # ---------------------------------------------------------------------------
 # Time the hops that pass between leaf nets, and give a lock-up latch to
