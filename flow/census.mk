@@ -55,7 +55,7 @@ scan-hops: flow/scan_hops.tcl scripts/scan_hops.py
 # by endpoint at the fast corner (plan, Hold margin). The reference is the
 # ECO's extraction of its result, which is made as sign-off makes its own;
 # LOSS_REFERENCE may name sign-off's FF SPEF instead.
-LOSS_DIR = $(PNR_DIR)/reports/hold_loss
+LOSS_DIR ?= $(PNR_DIR)/reports/hold_loss
 LOSS_REFERENCE ?= $(abspath $(PNR_DIR))/eco/8_eco.spef
 # stage:parasitics:margin, the margin being the stage's hold repair margin
 LOSS_STAGES ?= 6_cts:placement:13 7_groute:global_routing:12 8_droute:extraction:12

@@ -6,10 +6,11 @@
 # cut into compact regions of equal count, one chain each. Within a chain the
 # flops are grouped by clock gate, by the buffer above their leaf net and by
 # leaf net, and ordered by falling clock arrival at the fast corner, so that
-# no hop captures on a later clock than it launches. Each hop that passes
-# from one leaf net to another and still misses the stage's hold margin at
-# the fast corner gets one lock-up latch, open while the clock is low, on the
-# launching flop's leaf net. The scan ports keep their chains.
+# no hop captures on a later clock branch than it launches; within a leaf
+# net the flops follow their places. Where a chain still passes onto a later
+# clock and misses the stage's hold margin at the fast corner, it gets one
+# lock-up latch, open while the clock is low, on the launching flop's leaf
+# net. The scan ports keep their chains.
 
 source [file join [file dirname [info script]] backend.tcl]
 open_corner 6_cts_tree $bc_corner_tag
@@ -247,14 +248,18 @@ dict for {port flops} $domains {
 }
 
 # Order within a chain: clock gates by falling mean arrival, then the buffers
-# above the leaf nets, then the leaf nets, then the flops, each by falling
-# arrival
+# above the leaf nets, then the leaf nets, each by falling mean arrival. The
+# flops of one leaf net share its driver, and their arrivals differ only by
+# the leaf wire (2.2 ps at most, run H01), so within a leaf net they follow
+# their places: each next flop is the nearest one left, starting from the one
+# nearest the last flop of the leaf net before.
 proc chain_order {flops} {
   global leaf_arrival leaf_parent leaf_gate flop_arrival
   set gate_sum [dict create]
   set gate_count [dict create]
   set parent_sum [dict create]
   set parent_count [dict create]
+  set members [dict create]
   foreach inst $flops {
     set leaf [[$inst findITerm CLK] getNet]
     set gate [dict get $leaf_gate $leaf]
@@ -264,23 +269,47 @@ proc chain_order {flops} {
     dict incr gate_count $gate
     dict set parent_sum $parent [expr {[value_or $parent_sum $parent 0.0] + $arrival}]
     dict incr parent_count $parent
+    dict lappend members $leaf $inst
   }
   set keyed {}
-  foreach inst $flops {
-    set leaf [[$inst findITerm CLK] getNet]
+  dict for {leaf insts} $members {
     set gate [dict get $leaf_gate $leaf]
     set parent [dict get $leaf_parent $leaf]
     lappend keyed [list \
       [expr {-[dict get $gate_sum $gate] / [dict get $gate_count $gate]}] $gate \
       [expr {-[dict get $parent_sum $parent] / [dict get $parent_count $parent]}] $parent \
-      [expr {-[dict get $leaf_arrival $leaf]}] [$leaf getName] \
-      [expr {-[dict get $flop_arrival $inst]}] [$inst getName] $inst]
+      [expr {-[dict get $leaf_arrival $leaf]}] [$leaf getName] $leaf]
   }
   # Sort by the last key first, so that the first key decides
-  foreach {index type} {7 ascii 6 real 5 ascii 4 real 3 ascii 2 real 1 ascii 0 real} {
+  foreach {index type} {5 ascii 4 real 3 ascii 2 real 1 ascii 0 real} {
     set keyed [lsort -$type -index $index $keyed]
   }
-  return [lmap item $keyed {lindex $item 8}]
+  set order {}
+  set last {}
+  foreach item $keyed {
+    set left [dict get $members [lindex $item 6]]
+    while {[llength $left] > 0} {
+      if {$last eq {}} {
+        set pick 0
+      } else {
+        lassign [center_of $last] lx ly
+        set pick -1
+        set best 0.0
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          lassign [center_of [lindex $left $i]] x y
+          set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+          if {$pick < 0 || $distance < $best} {
+            set pick $i
+            set best $distance
+          }
+        }
+      }
+      set last [lindex $left $pick]
+      lappend order $last
+      set left [lreplace $left $pick $pick]
+    }
+  }
+  return $order
 }
 
 proc value_or {table key fallback} {
@@ -462,15 +491,37 @@ set latch_master [$db findMaster $lockup_latch]
 if {$latch_master eq {}} {
   error "no lock-up latch cell $lockup_latch"
 }
+# A crossing onto a later clock gets the latch. A crossing onto an earlier
+# clock that still misses the margin, by the derates of branches that part
+# above the leaf nets, is left to hold repair: one hold cell covers up to
+# 30 ps at FF, and at the workload's low data activity it draws about a tenth
+# of a latch's power, whose clock pin switches every cycle (run L01).
 set latches [dict create]
 set count 0
+set crossing_file [open $pnr_dir/reports/scan_crossings.txt w]
+puts $crossing_file "# chain launch capture hold_slack_ps capture_leaf_later_ps latch"
+set later_misses 0
+set earlier_misses 0
 foreach crossing $crossings {
   lassign $crossing launch capture index
   set si [get_full_name [get_pins "[$capture getName]/SI"]]
   if {![dict exists $slacks $si]} {
     error "no hold path to $si"
   }
-  if {[dict get $slacks $si] >= $hold_margin} {
+  set slack [dict get $slacks $si]
+  # Later by the leaf nets' mean arrivals: within one leaf net the flops'
+  # arrivals differ by the leaf wire alone
+  set later [expr {[dict get $leaf_arrival [[$capture findITerm CLK] getNet]] - [dict get $leaf_arrival [[$launch findITerm CLK] getNet]]}]
+  set latched [expr {$slack < $hold_margin && $later > 0}]
+  puts $crossing_file [format "%d %s %s %.1f %.1f %d" $index [$launch getName] [$capture getName] $slack $later $latched]
+  if {$slack < $hold_margin} {
+    if {$later > 0} {
+      incr later_misses
+    } else {
+      incr earlier_misses
+    }
+  }
+  if {!$latched} {
     continue
   }
   set name "scan_lockup_$count"
@@ -487,7 +538,8 @@ foreach crossing $crossings {
   dict set latches $capture $name
   incr count
 }
-puts "[llength $crossings] hops pass between leaf nets, $count of them under $hold_margin ps got a lock-up latch"
+close $crossing_file
+puts "[llength $crossings] hops pass between leaf nets: $later_misses onto a later clock and $earlier_misses onto an earlier one miss $hold_margin ps; $count lock-up latches"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -526,7 +578,7 @@ dict for {port flops} $domains {
     error "chain lengths on $port run from $shortest to $longest"
   }
 }
-puts $report "leaf_nets [dict size $leaf_flops] crossings [llength $crossings] lockup_latches $count hold_margin_ps $hold_margin"
+puts $report "leaf_nets [dict size $leaf_flops] crossings [llength $crossings] later_misses $later_misses earlier_misses $earlier_misses lockup_latches $count hold_margin_ps $hold_margin"
 close $report
 puts "wrote $pnr_dir/reports/scan_chains.txt and scan_order.rpt"
 
