@@ -4,13 +4,13 @@
 # launch and capture on unrelated clock branches, and hold repair padded them.
 # Here, after the tree and before any hold repair, each domain's flops are
 # cut into compact regions of equal count, one chain each. Within a chain the
-# flops are grouped by clock gate, by the buffer above their leaf net and by
-# leaf net, and ordered by falling clock arrival at the fast corner, so that
-# no hop captures on a later clock branch than it launches; within a leaf
-# net the flops follow their places. Where a chain still passes onto a later
-# clock and misses the stage's hold margin at the fast corner, it gets one
-# lock-up latch, open while the clock is low, on the launching flop's leaf
-# net. The scan ports keep their chains.
+# flops are grouped by leaf net (the clock buffer or gate that drives them),
+# and the leaf nets are ordered by falling mean clock arrival at the fast
+# corner, so that no hop captures on a later clock branch than it launches;
+# within a leaf net the flops follow their places. Where a chain still passes
+# onto a later clock and misses the stage's hold margin at the fast corner,
+# it gets one lock-up latch, open while the clock is low, on the launching
+# flop's leaf net. The scan ports keep their chains.
 
 source [file join [file dirname [info script]] backend.tcl]
 open_corner 6_cts_tree $bc_corner_tag
@@ -37,29 +37,6 @@ proc is_scan_flop {inst} {
 # Late rising clock arrival at a flop, at the fast corner
 proc clock_arrival {inst} {
   return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-}
-
-# The buffer or gate that drives a clock net, and the clock gate above it
-proc clock_parent {net} {
-  set driver [net_driver $net]
-  return [expr {$driver eq {} ? "none" : [$driver getName]}]
-}
-
-proc clock_gate_above {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [net_driver $net]
-    if {$driver eq {}} {
-      return none
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  error "no clock gate or port above [$net getName]"
 }
 
 # ---------------------------------------------------------------------------
@@ -169,20 +146,15 @@ foreach inst [$block getInsts] {
   dict lappend leaf_flops $leaf $inst
 }
 
-# Mean arrival and place of each leaf net, its parent buffer and clock gate
+# Mean clock arrival and place of each leaf net
 set leaf_arrival [dict create]
 set leaf_center [dict create]
-set leaf_parent [dict create]
-set leaf_gate [dict create]
-set flop_arrival [dict create]
 dict for {leaf flops} $leaf_flops {
   set sum 0.0
   set sx 0.0
   set sy 0.0
   foreach inst $flops {
-    set arrival [clock_arrival $inst]
-    dict set flop_arrival $inst $arrival
-    set sum [expr {$sum + $arrival}]
+    set sum [expr {$sum + [clock_arrival $inst]}]
     lassign [center_of $inst] x y
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
@@ -190,8 +162,6 @@ dict for {leaf flops} $leaf_flops {
   set count [llength $flops]
   dict set leaf_arrival $leaf [expr {$sum / $count}]
   dict set leaf_center $leaf [list [expr {$sx / $count}] [expr {$sy / $count}]]
-  dict set leaf_parent $leaf [clock_parent $leaf]
-  dict set leaf_gate $leaf [clock_gate_above $leaf]
 }
 puts "[dict size $leaf_flops] leaf nets carry scan flops"
 
@@ -247,76 +217,67 @@ dict for {port flops} $domains {
   dict set chain_counts $port $count
 }
 
-# Order within a chain: clock gates by falling mean arrival, then the buffers
-# above the leaf nets, then the leaf nets, each by falling mean arrival. The
-# flops of one leaf net share its driver, and their arrivals differ only by
-# the leaf wire (2.2 ps at most, run H01), so within a leaf net they follow
-# their places: each next flop is the nearest one left, starting from the one
-# nearest the last flop of the leaf net before.
+# Order within a chain: leaf nets by falling mean clock arrival at FF, so
+# that a hop captures on a later clock than it launches by at most the
+# arrival window. Among the leaf nets whose mean arrival lies within the
+# window below the latest one left, the next is the one with the flop nearest
+# the chain's last flop. The flops of one leaf net share its driver, and their
+# arrivals differ only by the leaf wire (2.2 ps at most, run H01), so within a
+# leaf net they follow their places: each next flop is the nearest one left.
+proc nearest_flop {insts from} {
+  lassign [center_of $from] fx fy
+  set pick -1
+  set best 0.0
+  for {set i 0} {$i < [llength $insts]} {incr i} {
+    lassign [center_of [lindex $insts $i]] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$pick < 0 || $distance < $best} {
+      set pick $i
+      set best $distance
+    }
+  }
+  return [list $pick $best]
+}
+
 proc chain_order {flops} {
-  global leaf_arrival leaf_parent leaf_gate flop_arrival
-  set gate_sum [dict create]
-  set gate_count [dict create]
-  set parent_sum [dict create]
-  set parent_count [dict create]
+  global leaf_arrival scan_arrival_window
   set members [dict create]
   foreach inst $flops {
-    set leaf [[$inst findITerm CLK] getNet]
-    set gate [dict get $leaf_gate $leaf]
-    set parent [dict get $leaf_parent $leaf]
-    set arrival [dict get $flop_arrival $inst]
-    dict set gate_sum $gate [expr {[value_or $gate_sum $gate 0.0] + $arrival}]
-    dict incr gate_count $gate
-    dict set parent_sum $parent [expr {[value_or $parent_sum $parent 0.0] + $arrival}]
-    dict incr parent_count $parent
-    dict lappend members $leaf $inst
+    dict lappend members [[$inst findITerm CLK] getNet] $inst
   }
-  set keyed {}
-  dict for {leaf insts} $members {
-    set gate [dict get $leaf_gate $leaf]
-    set parent [dict get $leaf_parent $leaf]
-    lappend keyed [list \
-      [expr {-[dict get $gate_sum $gate] / [dict get $gate_count $gate]}] $gate \
-      [expr {-[dict get $parent_sum $parent] / [dict get $parent_count $parent]}] $parent \
-      [expr {-[dict get $leaf_arrival $leaf]}] [$leaf getName] $leaf]
-  }
-  # Sort by the last key first, so that the first key decides
-  foreach {index type} {5 ascii 4 real 3 ascii 2 real 1 ascii 0 real} {
-    set keyed [lsort -$type -index $index $keyed]
-  }
+  set keyed [lmap leaf [dict keys $members] {
+    list [dict get $leaf_arrival $leaf] [$leaf getName] $leaf
+  }]
+  set leaves [lmap item [lsort -real -decreasing -index 0 [lsort -index 1 $keyed]] {lindex $item 2}]
   set order {}
   set last {}
-  foreach item $keyed {
-    set left [dict get $members [lindex $item 6]]
-    while {[llength $left] > 0} {
-      if {$last eq {}} {
-        set pick 0
-      } else {
-        lassign [center_of $last] lx ly
-        set pick -1
-        set best 0.0
-        for {set i 0} {$i < [llength $left]} {incr i} {
-          lassign [center_of [lindex $left $i]] x y
-          set distance [expr {abs($x - $lx) + abs($y - $ly)}]
-          if {$pick < 0 || $distance < $best} {
-            set pick $i
-            set best $distance
-          }
+  while {[llength $leaves] > 0} {
+    set pick 0
+    if {$last ne {}} {
+      set floor [expr {[dict get $leaf_arrival [lindex $leaves 0]] - $scan_arrival_window}]
+      set best -1.0
+      for {set i 0} {$i < [llength $leaves]} {incr i} {
+        set leaf [lindex $leaves $i]
+        if {[dict get $leaf_arrival $leaf] < $floor} {
+          break
+        }
+        set distance [lindex [nearest_flop [dict get $members $leaf] $last] 1]
+        if {$best < 0 || $distance < $best} {
+          set pick $i
+          set best $distance
         }
       }
-      set last [lindex $left $pick]
+    }
+    set left [dict get $members [lindex $leaves $pick]]
+    set leaves [lreplace $leaves $pick $pick]
+    while {[llength $left] > 0} {
+      set i [expr {$last eq {} ? 0 : [lindex [nearest_flop $left $last] 0]}]
+      set last [lindex $left $i]
       lappend order $last
-      set left [lreplace $left $pick $pick]
+      set left [lreplace $left $i $i]
     }
   }
   return $order
-}
-
-proc value_or {table key fallback} {
-  if {[dict exists $table $key]} {
-    return [dict get $table $key]
-  }
-  return $fallback
 }
 
 # Build the chains, keeping each scan port's domain
@@ -491,11 +452,12 @@ set latch_master [$db findMaster $lockup_latch]
 if {$latch_master eq {}} {
   error "no lock-up latch cell $lockup_latch"
 }
-# A crossing onto a later clock gets the latch. A crossing onto an earlier
-# clock that still misses the margin, by the derates of branches that part
-# above the leaf nets, is left to hold repair: one hold cell covers up to
-# 30 ps at FF, and at the workload's low data activity it draws about a tenth
-# of a latch's power, whose clock pin switches every cycle (run L01).
+# A crossing that misses the margin onto a leaf net later than the launch's
+# by more than the arrival window gets the latch. Any other crossing that
+# misses, by the derates of branches that part above the leaf nets, is left
+# to hold repair: one hold cell covers up to 30 ps at FF, and at the
+# workload's low data activity it draws about a tenth of a latch's power,
+# whose clock pin switches every cycle (run L01).
 set latches [dict create]
 set count 0
 set crossing_file [open $pnr_dir/reports/scan_crossings.txt w]
@@ -512,10 +474,10 @@ foreach crossing $crossings {
   # Later by the leaf nets' mean arrivals: within one leaf net the flops'
   # arrivals differ by the leaf wire alone
   set later [expr {[dict get $leaf_arrival [[$capture findITerm CLK] getNet]] - [dict get $leaf_arrival [[$launch findITerm CLK] getNet]]}]
-  set latched [expr {$slack < $hold_margin && $later > 0}]
+  set latched [expr {$slack < $hold_margin && $later > $scan_arrival_window}]
   puts $crossing_file [format "%d %s %s %.1f %.1f %d" $index [$launch getName] [$capture getName] $slack $later $latched]
   if {$slack < $hold_margin} {
-    if {$later > 0} {
+    if {$later > $scan_arrival_window} {
       incr later_misses
     } else {
       incr earlier_misses
@@ -578,6 +540,15 @@ dict for {port flops} $domains {
     error "chain lengths on $port run from $shortest to $longest"
   }
 }
+set hop_wire 0.0
+dict for {index chain} $chains {
+  for {set j 1} {$j < [llength $chain]} {incr j} {
+    lassign [center_of [lindex $chain [expr {$j - 1}]]] x0 y0
+    lassign [center_of [lindex $chain $j]] x1 y1
+    set hop_wire [expr {$hop_wire + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+}
+puts $report [format "hop_wire_um %.0f arrival_window_ps %s" $hop_wire $scan_arrival_window]
 puts $report "leaf_nets [dict size $leaf_flops] crossings [llength $crossings] later_misses $later_misses earlier_misses $earlier_misses lockup_latches $count hold_margin_ps $hold_margin"
 close $report
 puts "wrote $pnr_dir/reports/scan_chains.txt and scan_order.rpt"

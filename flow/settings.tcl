@@ -106,6 +106,9 @@ set scan_strip_width 12.0
 set lockup_latch DLLx1_ASAP7_75t_L
 # A chain keeps to a region of its own: its hops average at most this far
 set scan_hop_limit 10.0
+# Within a chain, leaf nets whose mean clock arrivals at FF lie within this
+# window (ps) follow their places rather than their arrivals
+set scan_arrival_window 0.0
 
 # Placement
 set place_density 0.60
