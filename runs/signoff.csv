@@ -8,16 +8,16 @@ grysbok_rtr,bench_local_latency_cycles,5
 grysbok_rtr,bench_port_flits_per_cycle,1
 grysbok_rtr,bench_workload_end_ns,9580.3
 grysbok_rtr,bench_workload_start_ns,2524.3
-grysbok_rtr,cell_area_um2,10537.1
+grysbok_rtr,cell_area_um2,9963.43
 grysbok_rtr,core_area_um2,32920.5
 grysbok_rtr,die_area_um2,34508.6
 grysbok_rtr,excepted_endpoints,1340
 grysbok_rtr,exceptions,18
-grysbok_rtr,hold_slack_ns,0.011995
+grysbok_rtr,hold_slack_ns,0.011691
 grysbok_rtr,max_delays_ns,1.176
 grysbok_rtr,period_ns,1.176
-grysbok_rtr,power_mw,86.4105
-grysbok_rtr,setup_slack_ns,0.06841
+grysbok_rtr,power_mw,86.3303
+grysbok_rtr,setup_slack_ns,0.06705
 grysbok_rtr,synth_cells,45929
 grysbok_rtr,timed_endpoints,65864
-grysbok_rtr,wire_length_um,518239
+grysbok_rtr,wire_length_um,538007
