@@ -7,8 +7,7 @@ with twelve fakeram_256x64 macros inside. Its clock trees, scan chains and power
 up to M9 are complete. You place it as one macro, feed its supply on M9, balance
 your clocks against its insertion and time it either with its timing models or
 flat with its netlist and parasitics. The figures below come from the routed
-layout of run G01 and of the release run S08, which differs from it by one buffer
-that the ECO's slow-corner session added, unless a row names another run.
+layout of Release 1.1, run S10, unless a row names another run.
 
 Views
 -----
@@ -107,11 +106,12 @@ Both clock trees lie inside the block. ``core_clk`` enters at the middle of the
 south edge and ``hclk`` on the east edge, and the two clocks are asynchronous
 to each other. The timing models carry the insertion of each tree as the arcs
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of its clock pin. The table
-gives the earliest and latest arrival read from the Liberty models of run G01,
+gives the earliest and latest arrival read from the Liberty models of run S10,
 for a rising edge with a 20 ps transition at the pin, beside the mean arrival at
 the registers with the SDC's port driver (BUFx4_ASAP7_75t_L). The means at SS
-and FF come from the flow's clock report of run G01, and the TT means from
-sign-off's clock check of run S08, since that report covers no TT corner.
+and FF come from the flow's clock report of the routed layout
+(``reports/9_final_clock.rpt``), and the TT means from sign-off's clock check
+of run S10, since that report covers no TT corner.
 
 .. list-table::
    :header-rows: 1
@@ -122,24 +122,24 @@ sign-off's clock check of run S08, since that report covers no TT corner.
      - ``hclk``, model (ps)
      - ``hclk``, mean (ps)
    * - SS
-     - 197.7 to 284.7
-     - 266.1
-     - 105.7 to 118.2
-     - 124.7
+     - 196.4 to 283.7
+     - 266.3
+     - 105.2 to 118.0
+     - 124.3
    * - TT
-     - 155.0 to 216.5
-     - 201.6 (S08)
-     - 81.1 to 90.6
-     - 92.8 (S08)
+     - 154.1 to 214.9
+     - 202.0
+     - 80.8 to 90.0
+     - 92.7
    * - FF
-     - 129.6 to 177.6
-     - 164.7
-     - 66.3 to 75.1
-     - 75.1
+     - 128.9 to 177.5
+     - 164.8
+     - 66.1 to 74.6
+     - 74.7
 
-The clock report gives a skew of 27.1 ps among the ``core_clk`` registers at
-SS and 19.5 ps at FF. The SRAM macros are clocked ahead of their branches on
-purpose, the replay stores by 46 to 63 ps and the reorder banks by 10 to 14 ps
+The clock report gives a skew of 24.7 ps among the ``core_clk`` registers at
+SS and 19.6 ps at FF. The SRAM macros are clocked ahead of their branches on
+purpose, the replay stores by 48 to 65 ps and the reorder banks by 10 to 13 ps
 at SS.
 
 Build your clock trees so that your registers that talk to the block see the
@@ -195,16 +195,16 @@ The block is closed to at least +10 ps of hold slack at FF in both modes,
 because flat timing at a parent reads hold inside a block 4 to 6 ps worse than
 the block alone. A hold slack inside the block that reads up to 6 ps lower at
 the parent than in the block's own figure is therefore expected, and still met.
-Sign-off reads +12.0 ps of hold at FF in both modes, +16.8 ps at TT and
-+21.3 ps at SS (runs G01 and S08).
+Sign-off reads +11.7 ps of hold at FF in both modes, +17.5 ps at TT and
++22.8 ps at SS (run S10).
 
 The margin is set by a post-route ECO. It extracts the routed layout as
 sign-off does, repairs hold at FF to 12 ps with its cells kept off the paths
 that are tight for setup at SS, mends at SS the slews that its cells break, and
 routes only the nets it has changed. The hold
-cells number 11,555 of the block's 62,657 cells, most of them on scan inputs and
-on the port registers. The design plan explains the margin and the ECO in
-section Hold margin.
+cells number 2,620 of the block's 53,556 cells, 1,802 of them on the port
+registers and 451 on scan inputs (hold cell census). The design plan explains
+the margin and the ECO in section Hold margin.
 
 Resets and configuration
 ------------------------
@@ -295,7 +295,7 @@ Power
 -----
 
 The supply pins are the M9 straps of the block's grid, 32 of VDD and 32 of VSS.
-In the abstract of run G01 each strap is 1.9 um wide and runs from y = 2.151 um
+In the abstract of run S10 (as of G01) each strap is 1.9 um wide and runs from y = 2.151 um
 to y = 174.969 um. The straps of each net stand at a 6 um pitch, and the two
 nets alternate 3 um apart (VDD centred at x = 6.66 um plus multiples of 6 um,
 VSS at 3.66 um plus multiples of 6 um). The LEF names the supply pins, and the
@@ -321,21 +321,21 @@ computed statically at TT (0.7 V) with the workload's power, against a limit of
      - Worst point
      - Run
    * - assumed map
-     - 1.08% (7.57 mV)
+     - 1.08% (7.53 mV)
      - 1.62% (11.4 mV)
      - VSS at the south-west reorder bank (``u_reorder.bank0.high.macro``,
        10.52, 42.384 um), about 30 um from the nearest VSS bump
-     - G01
+     - S10
    * - phases swapped (VSS bumps half a pitch in)
      - 1.44% (10.1 mV)
-     - 0.81% (5.68 mV)
+     - 0.81% (5.67 mV)
      - VDD at the same reorder bank
-     - G01
+     - S10 layout, ``make ir-variants``
    * - assumed map without the VSS bump at (40, 40) um
-     - 1.08% (7.57 mV)
+     - 1.08% (7.53 mV)
      - 2.32% (16.2 mV)
      - VSS at the same reorder bank
-     - G01
+     - S10 layout, ``make ir-variants``
 
 ``make ir-variants`` runs the two alternatives. The VSS drop is the one to
 watch, because the VSS bumps start a whole pitch in from the die's corner,
@@ -352,18 +352,18 @@ figure and the drop.
      - Value
      - Run
    * - whole block under the workload
-     - 86.4 mW
-     - S08
+     - 86.33 mW
+     - S10
    * - twelve macros under the workload
      - 62.96 mW, about 5.2 mW each
-     - S08
-   * - standard cells under the workload (clock 6.92, sequential 8.24,
-       combinational 8.30)
-     - 23.5 mW
-     - S08
+     - S10
+   * - standard cells under the workload (clock 6.92, sequential 8.30,
+       combinational 8.15)
+     - 23.4 mW
+     - S10
    * - standard cells idle, against the workload in the same check
-     - 0.740 mW against 26.8 mW, 2.8% (limit 15%)
-     - S08
+     - 0.737 mW against 26.7 mW, 2.8% (limit 15%)
+     - S10
 
 The idle-power check runs its own power analysis of the standard cells with the
 typical corner's parasitics and the activity of each bench window, so its
@@ -372,8 +372,14 @@ full-load figure differs from sign-off's.
 Scan
 ----
 
-The block has sixteen scan chains, stitched by location after global placement.
-No chain mixes the two clocks, so no lock-up latch is needed.
+The block has sixteen scan chains. They are stitched by location after global
+placement and ordered again on the built clock tree: each chain keeps to its
+own region of the die, its flops are grouped by leaf clock net, and the leaf
+nets follow their falling clock arrival, so that no hop captures on a later
+leaf net than it launches. No chain mixes the two clocks, and the release needs
+no lock-up latch. A latch that the flow places on a later change of the tree
+is named ``scan_lockup_N`` and appears in the chain report ahead of the flop
+that it feeds.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +408,7 @@ outside the block from the mean clock arrival of their chain's clock. In the
 functional mode the scan ports are bounded at 1,176 ps without clock latency
 and have no hold check. The order of the flops in each chain is listed in the
 layout's scan chain report (``build/pnr/reports/scan_chains.txt``), and the
-scan flush check shifts through every chain of the routed netlist (S08).
+scan flush check shifts through every chain of the routed netlist (S10).
 
 The SRAM contents are not tested by this block, and the block has no test
 access of its own to its macros. The chip's memory test must cover the twelve
@@ -428,7 +434,8 @@ Limits of the views
 Keep these limits in mind when you time and sign off the chip with the views:
 
 * The platform has one set of extraction rules, so the three SPEF files carry
-  the same resistance and capacitance (79.12 pF of wire in each in run S08).
+  the same resistance and capacitance (90.74 pF in each in run S10, the sum
+  of the nets' total capacitance).
   The spread between the corners is that of the cells only.
 * The timing models describe the functional mode alone. Time the shift mode
   flat, with the netlist, the parasitics and ``grysbok_rtr_shift.sdc``.

@@ -339,10 +339,95 @@ through two-flop synchronizers. No other signal crosses between the clocks.
 Scan
 ----
 
-Sixteen scan chains are stitched after global placement, by location. No chain
-mixes the two clocks, so no lock-up latch is needed, and the chains of one domain
-differ in length by at most 10%. ``scan_en`` drives every scan flop and the test
+Sixteen scan chains, fifteen on ``core_clk`` and one on ``hclk``, run from
+``scan_in`` to ``scan_out``. No chain mixes the two clocks, the chains of one
+domain differ in length by one flop at most, and no chain ends on a
+synchronizer's first stage. ``scan_en`` drives every scan flop and the test
 enable of every clock gate. The SRAM contents are not tested by this block.
+
+The chains are first stitched after a rough global placement, by location, so
+that placement sees their wires. Once the clock tree is built, and before any
+hold repair, they are ordered again on the tree (scan order stage):
+
+* Each domain's flops are cut in two along the longer side, by the place of
+  their leaf clock net, with counts in proportion to the chains on each side,
+  until each part is one chain. Each chain keeps to its own compact region,
+  and each scan port keeps the region nearest its old chain.
+* Within a chain the flops are grouped by leaf net (the clock buffer or gate
+  that drives them), and the leaf nets are ordered by falling mean clock
+  arrival at FF, so that no hop captures on a later leaf net than it launches.
+  The flops of one leaf net share its driver, and their arrivals differ only
+  by the leaf wire (2.2 ps at most, run H01), so within a leaf net they follow
+  their places: each next flop is the nearest one left, starting from the one
+  nearest the last flop before. Ordering by clock gate and by the buffer above
+  the leaf nets first, as the first attempts did, left hops onto later leaf
+  nets wherever a gate's mean arrival differed from its leaf nets' (run L01).
+* Where a chain passes onto a later leaf net and the hop misses the hold
+  margin after the tree, it gets one lock-up latch (``DLLx1``, open while the
+  clock is low) on the launching flop's leaf net. The latch holds the data
+  for half a period, whatever the skew. Functional mode never reads it. With
+  the order above no hop passes onto a later leaf net, so the release needs
+  no latch; the rule stays for any later change of the tree. A setting, the
+  arrival window, lets leaf nets of near-equal arrival follow their places
+  instead; at 3 ps it shortened the hops by a quarter but let hops capture up
+  to 3 ps later than they launch, and it is left at 0 (run L01).
+* A hop onto an earlier leaf net that still misses the margin, because the
+  derates of branches that part above the leaf nets fall on it, is left to
+  hold repair. One hold cell covers up to 30 ps at FF, and at the workload's
+  data activity it draws about a tenth of a latch's power, whose clock pin
+  switches every cycle (run L01).
+* Every hop is also a functional net, the launching flop's QN, so its wire
+  costs power under traffic, and long hops draw repair buffers onto those
+  nets. The order keeps each chain in its own region and each leaf net's hops
+  short; the hops of the release measure 56.9 mm after the scan order stage,
+  against 39.8 mm as stitched (``make scan-hops``, runs H01 and S10).
+
+Hop hold budget
+~~~~~~~~~~~~~~~
+
+A hop's hold slack at FF in shift mode is the scan flop's clock-to-output plus
+the hop's wire, less the scan input's hold time, the 8 ps of hold uncertainty
+and the skew as the check sees it: the capture clock's late arrival less the
+launch clock's early one, less the common path's credit. Two hops of the scan
+hop census (run H01), both ``SDFHx1`` at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ps)
+     - Hop on one leaf net
+     - Hop between clock gates
+   * - clock to QN, early
+     - 30.8
+     - 28.3
+   * - wire
+     - 0.1
+     - 0.1
+   * - SI hold time
+     - -4.7
+     - -6.8
+   * - hold uncertainty
+     - -8.0
+     - -8.0
+   * - skew: late capture less early launch
+     - -26.8
+     - -40.9
+   * - common-path credit
+     - +26.8
+     - +2.9
+   * - slack
+     - +18.2
+     - -24.4
+
+On one leaf net the common path reaches the leaf buffer, so its credit takes
+back nearly all the derates and the skew vanishes. Between branches the credit
+stops at the split, and the derates of both branches and their own spread in
+arrival fall on the hop. At zero skew the hops of the stitched order (run H01)
+keep 13.5 ps of hold or more (17.6 ps at the median): under the old margin of
+16 ps, 3,177 of the 15,105 hops miss even at zero skew, which ordering cannot
+mend; under 14 ps, 115 miss; under 13 ps, none. As stitched, 10,285 hops were
+under 16 ps, 9,316 of them between flops behind different clock gates.
+Ordering recovers the skew term, and the measured margin below the rest.
 
 Sizes and margins
 -----------------
@@ -449,9 +534,47 @@ inside a block reads some 4 to 6 ps worse than in the block alone, because the
 parent's clock tree and its common-path pessimism replace the block's own. The
 10 ps cover that and leave a few picoseconds for the parent's own variation.
 
-The flow repairs hold to 16 ps after the clock tree, 12 ps at global route and
-14 ps where detailed routing leaves a miss, on its own parasitics. The
-post-route ECO then extracts the routed layout as sign-off does, lists the
+The flow repairs hold on its own parasitics at three stages before the ECO:
+after the clock tree on the placement estimate, at global route on the routes'
+estimate, and after detailed routing on the router's extraction, the last only
+where hold misses. Each stage repairs to the 10 ps hand-off margin plus what its
+own estimate loses on the way to sign-off, and no more. The loss was measured
+endpoint by endpoint on the Release 1.0 layout (``make hold-loss``, run H01): an
+endpoint's loss is its hold slack as the stage saw it less its slack on the
+ECO's extraction of the finished layout, which equals sign-off's (every
+endpoint within 0.0 ps there). Later stages only add hold cells, so the upper
+percentiles are what a margin must cover. The figure taken is the 95th
+percentile over the endpoints that the stage left within 10 ps above its
+margin, rounded up to a whole picosecond; the post-route ECO closes the rest
+on sign-off's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0 margin (ps)
+     - Loss p50 / p90 / p95 / p99 / max (ps)
+     - Margin (ps)
+   * - after the clock tree
+     - 16
+     - 0.2 / 1.6 / 2.7 / 5.5 / 13.2
+     - 13
+   * - global route
+     - 12
+     - -0.1 / 1.1 / 1.9 / 4.6 / 8.4
+     - 12
+   * - after detailed routing
+     - 14
+     - 0.4 / 1.0 / 1.2 / 2.4 / 6.8
+     - 12
+
+Over all endpoints under 40 ps the tails are longer (the 99th percentile 8.1 ps
+after the tree, 10.3 ps at global route): port registers and SRAM pins, whose
+clock arrivals move most as the tree and routes take shape. A margin that
+covered those tails everywhere would pad every scan hop as well. They are left
+to the ECO, which sees sign-off's own parasitics.
+
+The post-route ECO then extracts the routed layout as sign-off does, lists the
 endpoints with less than 90 ps of setup slack at SS, and repairs hold at FF
 alone to 12 ps, keeping its cells off those endpoints. The 2 ps beyond the
 10 ps cover the wires of the ECO's own cells, which it can only estimate before
@@ -461,8 +584,10 @@ extraction, or when it costs more than 3 ps of setup at SS.
 The ECO extracts with the open extractor rather than the router's own, because
 the router's extraction read the long clock wires to the replay macros up to
 9 ps faster than sign-off does, which hid hold misses at the macros' data pins
-(run E01). The margin costs hold cells: about 11,500, a sixth of all cells, most
-of them on scan inputs and on the port registers (hold cell census, run G01).
+(run E01). In Release 1.0 the margins cost about 11,500 hold cells, a sixth of
+all cells, 9,192 of them on scan inputs (hold cell census, run S08). Release
+1.1 orders the chains on the clock tree and takes the margins above; its
+census is in run S10.
 
 Credit loops
 ~~~~~~~~~~~~
