@@ -163,3 +163,45 @@ every later run with it.
      - 0
      - 10,537
      - ``s09_release.rst``
+   * - H01
+     - commit 04fa7b5's layout (S08), by the Release 1.1 flow's census tools
+     - scan hop census on the clock tree before repair, hold loss of each
+       stage against the ECO's extraction
+     - not read
+     - not read
+     - -24.4 on scan hops before repair (FF, shift)
+     - not run
+     - not run
+     - 10,537
+     - ``h01_scan_hops_hold_loss.rst``
+   * - L01
+     - attempts A to E3 of the scan order and the hold margins
+     - whole layout of each, own power check; sign-off of C3 (commit 06f8ade,
+       failed the power goal alone)
+     - +43.7 to +85.8 (ECO, SS); +73.9 (C3, sign-off)
+     - 0
+     - +10.5 to +12.1 (ECO, FF)
+     - 0
+     - 0
+     - 9,963 to 10,477
+     - ``l01_scan_order.rst``
+   * - S10
+     - commit bd22d9f, a clean checkout
+     - ``make signoff`` with ``--record``: SIGNOFF PASS, Release 1.1
+     - +67.1 (sign-off, extracted)
+     - 0
+     - +11.7 (FF, both modes)
+     - 0
+     - 0
+     - 9,963
+     - ``s10_release_signoff.rst``
+   * - S11
+     - commit bd22d9f, the S10 layout
+     - whole sign-off with ``--release``: SIGNOFF PASS, Release 1.1
+     - +67.1 (sign-off, extracted)
+     - 0
+     - +11.7 (FF, both modes)
+     - 0
+     - 0
+     - 9,963
+     - ``s11_release.rst``

@@ -66,9 +66,9 @@ commit for this comparison and came out the same (11,555 hold cells, 9,192 on
 scan inputs, setup +68.41 ps and hold +11.995 ps by sign-off's slack check);
 the S08 figures of hold at TT and SS in shift mode, the census by unit and the
 project's own power figures below are from that rebuild. Release 1.1's layout
-figures are from this run; the census, the scan hops and the hold loss were
-taken on a build of the same commit in the working checkout, whose stage
-reports equal this run's.
+figures and hold cell census are from this run; the scan hops, the hold loss
+and the drop variants were taken on a build of the same commit in the working
+checkout, whose stage reports and census equal this run's.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +186,14 @@ up) these would give 12, 12 and 11 ps, against the 13, 12 and 12 ps that the
 Release 1.0 layout's losses set and that this layout used. The margins were
 not lowered a second time in this release; this is listed as open in the
 README.
+
+Failing inputs on the new order, in the working build of the same commit:
+``make scan-shift-fails`` ties the scan input of the flop 490 places before the
+end of chain 7 to 0 in a copy of the routed netlist, and the flush bench failed chain 7 alone
+(``chain 7 FAIL: known output after edge 490, before the chain can be full``);
+``make check-scan-fails`` cuts the same chain in a copy of the routed DEF, and
+the scan rules failed (``490 scan flops lie in no chain``, ``chains on
+core_clk run from 490 to 980 flops, more than one flop apart``).
 
 The hand-off package in ``build/handoff`` was gathered and checked in the same
 run (``handoff PASS``). The release run S11 followed in the same checkout.
