@@ -187,12 +187,15 @@ Release 1.0 layout's losses set and that this layout used. The margins were
 not lowered a second time in this release; this is listed as open in the
 README.
 
-Failing inputs on the new order, in the working build of the same commit:
+Failing inputs on the new order: ``make own-checks-fail``, run in this
+checkout after S11, ended with every own check failing on its bad input (each
+printed its "as it must" line), among them these two:
 ``make scan-shift-fails`` ties the scan input of the flop 490 places before the
 end of chain 7 to 0 in a copy of the routed netlist, and the flush bench failed chain 7 alone
 (``chain 7 FAIL: known output after edge 490, before the chain can be full``);
-``make check-scan-fails`` cuts the same chain in a copy of the routed DEF, and
-the scan rules failed (``490 scan flops lie in no chain``, ``chains on
+``make check-scan-fails`` takes chain 3's middle scan input off its net in a
+copy of the routed DEF, and the scan rules failed (``chain 3 does not run from
+scan_in[3] to scan_out[3]``, ``490 scan flops lie in no chain``, ``chains on
 core_clk run from 490 to 980 flops, more than one flop apart``).
 
 The hand-off package in ``build/handoff`` was gathered and checked in the same
