@@ -30,4 +30,6 @@ caught (17 of 20 in control logic), die area 34,509 um2 against the goal of
 does.
 
 The CI script (``.ci/run``) was run at commit 9d5cd7c, in a fresh clone with
-an empty ``HOME``, while this run went on. It passed in 14 minutes.
+an empty ``HOME``, while this run went on. It passed in 14 minutes. It passed
+again at commit 4898a43, which adds this record and the README of Release 1.1,
+in 13 minutes; the commits after it change only the records.
