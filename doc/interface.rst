@@ -6,6 +6,8 @@ joins four link ports (north, east, south, west), each behind a PCS outside the
 block, one local port to the host, and an AHB-Lite register port. Every port
 moves one 128-bit flit per ``core_clk`` cycle. This document specifies what you
 see at those ports and registers, fully enough to verify the block from it.
+It describes Release 1.2, and gives the behaviour of Release 1.1 beside it
+where the two differ.
 
 Coordinates grow to the east (x) and to the north (y). A node is named by its
 mesh position (x, y, 3 bits each) and by its node number (5 bits). Node numbers
@@ -494,8 +496,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4752_0100
-     - Block identifier and version
+     - 0x4752_0102
+     - Block identifier and version. Release 1.1 reads 0x4752_0100.
    * - 0x004
      - ``CTRL``
      - RW
@@ -521,12 +523,13 @@ Register map
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [3:0] one enable for each event
+     - [4:0] one enable for each event. Release 1.1 has [3:0].
    * - 0x018
      - ``EVENTS``
      - RO
      - 0
-     - [0] ``LINK_ERROR``, [1] ``DROP``, [2] ``TIMEOUT``, [3] ``LINK_DOWN``
+     - [0] ``LINK_ERROR``, [1] ``DROP``, [2] ``TIMEOUT``, [3] ``LINK_DOWN``,
+       [4] ``HOST_ERROR``. Release 1.1 has [3:0].
    * - 0x020
      - ``STATUS``
      - RO, snapshot
@@ -570,8 +573,10 @@ Register map
 Counters saturate at 0xFFFF and are cleared by ``CLEAR_COUNTERS`` and by a core
 reset. Events are sticky until ``CLEAR_EVENTS`` or a core reset. ``LINK_ERROR`` is raised by a CRC error or a
 negative acknowledgement sent, ``LINK_DOWN`` by a fall of any ``link_X_up``
-while ``CONFIG_VALID`` is set. ``ahb_irq`` is the OR of the events that
-``IRQ_ENABLE`` enables.
+while ``CONFIG_VALID`` is set, and ``HOST_ERROR`` by every discard that
+``HOST_ERRORS`` counts (see `Injection`_). ``ahb_irq`` is the OR of the events
+that ``IRQ_ENABLE`` enables. For a clear that meets an event in the same
+cycle, see `Order of simultaneous requests`_.
 
 Configuration and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,6 +639,13 @@ traffic is taken. ``loc_in_ready`` rises without waiting for a flit to be
 offered, within 64 ``core_clk`` cycles of the end of the write that sets
 ``CONFIG_VALID``.
 
+A core reset clears every event, ``HOST_ERROR`` included. If the reset cuts a
+host packet and the host goes on to offer the rest of it, the local port takes
+those flits once the configuration has returned and ``INJECT_STOP`` is clear.
+It discards them as flits with no open packet and counts one error in
+``HOST_ERRORS``, so ``HOST_ERROR`` (and ``ahb_irq``, if enabled) rises again
+shortly after such a reset.
+
 Neighbours of a node whose core was reset must have their entries for it
 cleared, by ``CLEAR_NODE`` or by the full recovery, before they send to it
 again. Until then their packets to it fall outside its window and are dropped and
@@ -646,7 +658,9 @@ While ``hresetn`` is asserted the core keeps running with the configuration it
 holds, and ``ahb_hreadyout`` is high. After it, the register block takes the
 core's copy of ``CTRL``, ``NODE`` and ``TIMEOUT``, with ``ahb_hreadyout`` low for
 that transfer, or keeps its reset values if the core is itself in reset.
-``IRQ_ENABLE`` returns to 0.
+``IRQ_ENABLE`` returns to 0, so ``ahb_irq`` stays low until you enable an event
+again. The events are held in the core and are kept, and ``EVENTS`` shows them
+from the first access after the reset.
 
 Order of simultaneous requests
 ------------------------------
@@ -682,6 +696,13 @@ Order of simultaneous requests
    * - Two writes back to back
      - The second waits for the first one's acknowledgement, and both take effect
        in order
+   * - ``CLEAR_COUNTERS`` against an event that a counter counts, in the same
+       cycle
+     - The counter is cleared and counts that event, so it reads 1. In Release 1.1
+       ``DROPS`` and ``CUT_PACKETS`` read 1, and ``CRC_ERRORS``, ``NACKS``,
+       ``REPLAYS`` and ``HOST_ERRORS`` read 0.
+   * - ``CLEAR_EVENTS`` against a new event in the same cycle
+     - The event stays set.
    * - ``CLEAR_NODE`` against a packet from that node in flight
      - The order is free. A packet that arrives before the clear is handled with
        the old context, one after it with the new.
