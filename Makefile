@@ -17,8 +17,13 @@ include flow/flow.mk
 -include scripts/handoff.mk
 -include flow/census.mk
 -include model/model.mk
+include eco/eco.mk
+-include tools/eco.mk
+-include eco/bench.mk
+-include tools/eco_lec.mk
+-include eco/checks.mk
 
-.PHONY: all platform ci-signoff early ci check clean FORCE
+.PHONY: all platform ci-signoff ci-eco-signoff early ci check clean FORCE
 
 FORCE:
 
@@ -34,12 +39,20 @@ $(PLATFORM_STAMP): scripts/tech_setup.sh FORCE
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# Run the ECO configuration's design and bench checks on the patched RTL and bench
+CI_ECO_SIGNOFF_OUT = build/signoff/ci_$(ECO_NAME)
+CI_ECO_SIGNOFF_JOBS ?= 4
+
+ci-eco-signoff: eco-sources
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench --out $(CI_ECO_SIGNOFF_OUT) -j $(CI_ECO_SIGNOFF_JOBS)
+
 # Hold the placed design's constraints and taps to the limits
 early: $(PNR_DIR)/5_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def
 
 # Everything that CI runs on a landing
-ci: ci-signoff four-state four-state-fails gates-idle gates-idle-fails place lec-place early check-floorplan check-floorplan-fails
+ci: ci-signoff ci-eco-signoff four-state four-state-fails gates-idle gates-idle-fails place lec-place early check-floorplan \
+    check-floorplan-fails
 
 clean:
 	rm -rf build/*
@@ -96,13 +109,14 @@ $(addprefix ir-variant-,$(IR_VARIANTS)): ir-variant-%: $(IR_VARIANT_DIR)/grysbok
 
 ir-variants: $(addprefix ir-variant-,$(IR_VARIANTS))
 
-# Full sign-off: the layout and its views, the project's own checks, then the
-# sign-off command. Every check runs even when an earlier one fails, and the
-# summary names each verdict.
+# Full sign-off of both configurations: Release 1.1 on its own layout, and the
+# ECO's configuration on the ECO layout. Each has its own checks, sign-off
+# folder, hand-off package and summary. Every part runs even when an earlier
+# one fails, and the summaries name each verdict under its configuration.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-floorplan check-scan lec-final bump-sources-check macro-report slvt-share views-check four-state gates-idle scan-shift latency-rtl latency-routed idle-power
 OWN_CHECKS_FAILING = check-floorplan-fails check-scan-fails macro-report-fails slvt-share-fails views-check-fails four-state-fails gates-idle-fails scan-shift-fails idle-power-fails \
-    hold-census-fails handoff-check-fails
+    hold-census-fails handoff-check-fails handoff-release-fails
 SIGNOFF_SUMMARY = build/signoff_summary.txt
 
 .PHONY: signoff own-checks own-checks-fail
@@ -122,13 +136,39 @@ own-checks-fail:
 	    echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; test -z "$$failed" || { echo "these checks did not fail on their bad input:$$failed"; exit 1; }
 
-# The hand-off package is gathered after the sign-off command, whose reports it holds.
+# Run the sign-off command and note its verdict: $(1) configuration, $(2)
+# folder, $(3) options, $(4) summary. An OPEN run also exits 0, so the verdict
+# is read from the report.
+define signoff_run
+	if $(SIGNOFF) run $(1) $(3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); then \
+	    verdict=$$(sed -n 's/^ "verdict": "\([A-Z]*\)",$$/\1/p' $(2)/report.json 2>/dev/null); \
+	else verdict=FAIL; status=1; fi; \
+	printf '%-24s %s\n' signoff "$${verdict:-unread}" >> $(4)
+endef
+
+# Pack the hand-off package and check it: $(1) pack target, $(2) check target, $(3) summary
+define handoff_run
+	if $(MAKE) --no-print-directory $(1) && $(MAKE) --no-print-directory $(2); then verdict=PASS; \
+	else verdict=FAIL; status=1; fi; printf '%-24s %s\n' handoff $$verdict >> $(3)
+endef
+
+# The hand-off packages are gathered after the sign-off command, whose reports they hold.
 SIGNOFF_FLAGS ?=
 
-signoff: final views
-	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory hold-census || status=1; \
-	if $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory handoff-check; then verdict=PASS; \
-	else verdict=FAIL; status=1; fi; printf '%-24s %s\n' handoff $$verdict >> $(SIGNOFF_SUMMARY); \
-	echo "own checks:"; cat $(SIGNOFF_SUMMARY); exit $$status
+signoff: final views eco-final
+	@status=0; \
+	echo "== $(HANDOFF_RELEASE): $(SIGNOFF_CONFIG) on $(PNR_DIR)"; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),,$(SIGNOFF_SUMMARY)); \
+	if $(MAKE) --no-print-directory hold-census; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	printf '%-24s %s\n' hold-census $$verdict >> $(SIGNOFF_SUMMARY); \
+	$(call handoff_run,handoff,handoff-check,$(SIGNOFF_SUMMARY)); \
+	echo "== $(ECO_RELEASE): $(ECO_SIGNOFF_CONFIG) on $(ECO_LAYOUT_DIR)"; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),--out $(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_SUMMARY)); \
+	$(call handoff_run,eco-handoff,eco-handoff-check,$(ECO_SIGNOFF_SUMMARY)); \
+	echo "$(HANDOFF_RELEASE), $(SIGNOFF_CONFIG) on $(PNR_DIR) ($(SIGNOFF_SUMMARY)):"; \
+	sed 's/^/    /' $(SIGNOFF_SUMMARY); \
+	echo "$(ECO_RELEASE), $(ECO_SIGNOFF_CONFIG) on $(ECO_LAYOUT_DIR) ($(ECO_SIGNOFF_SUMMARY)):"; \
+	sed 's/^/    /' $(ECO_SIGNOFF_SUMMARY); \
+	exit $$status

@@ -138,3 +138,90 @@ that covers it.
        change of ``link_X_up``. The core acknowledges a command only after the
        units have acted on it.
      - bench run ``link_events`` (clear and link fall from idle)
+
+Release 1.2
+-----------
+
+The host discard event and the counter clear order were planned as a
+functional ECO on the Release 1.1 layout: gates added by hand beside the
+changed registers, the start cells locked, and only the touched nets routed
+again. Working the plan through the layout showed the faults below. Each is
+fixed in the ECO's scripts, and the runs that cover them are in the record of
+run E02.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The replay counters hear their event through two nets. Synthesis merged
+       ``nack_replay | timeout`` into the counter's clock gate enable, so no
+       single net carries ``replay_start`` in the north and south links.
+     - serious
+     - The net finder looks for the one net through which everything but the
+       counter, its clear and the reset reaches the clock gate. Where there is
+       none, it makes the event from the two nets at that boundary with one
+       gate (AO221 in place of AO21), checked by simulation against the
+       enable.
+     - the finder's log in run E02, and the equivalence proof of the routed ECO
+       netlist against the patched RTL (``make eco-lec-final``)
+   * - H2
+     - Six new gates across the die read ``cmd_valid`` straight from its flop,
+       which has only a 1x output. Its load rose to 22.5 fF and its slew to
+       217 ps, and setup at SS fell from 58.4 to 16.2 ps on the ECO's own
+       timing.
+     - serious
+     - One NOR3 beside the command registers makes the clear for all thirteen
+       counters, so each command register drives one new load.
+     - run E02, first and second layout (setup at SS back at 58.4 ps before
+       the hold repair)
+   * - H3
+     - The release's rows are full of fillers, so hold repair after the
+       functional stage found no room for a hold cell (RSZ-9913), and FF hold
+       stayed at 9.3 ps, under the 10 ps floor.
+     - serious
+     - The hold and limit stages take every filler out before the repair, as
+       the release's post-route ECO does, and fill again after routing. Start
+       cells stay locked, and sign-off's ``[frozen]`` placement check doesn't
+       count fillers.
+     - run E02 (FF hold 12.1 ps at the ECO check), sign-off's ``frozen`` and
+       ``slack`` checks
+   * - H4
+     - A new cell and a new net took the same name, which a Verilog netlist
+       can't hold. Sign-off's netlist reader stopped on the routed netlist.
+     - minor
+     - New nets carry a prefix of their own.
+     - sign-off's ``frozen`` check reads the routed netlist (run E02)
+   * - H5
+     - A make call that reads the ECO layout with the patched synthesis as its
+       netlist rebuilt the Release 1.1 layout from that netlist, in place,
+       because the release's layout stages follow the synthesis netlist.
+     - serious
+     - Every make call that reads the ECO layout with changed settings names
+       the routed files of both layouts as old (``make -o``), so that no layout
+       is rebuilt through it. The release's layout was restored and compared
+       file by file with the clean-checkout run S10.
+     - run E02
+   * - H6
+     - The plan said that ``HOST_ERROR`` rises shortly after a core reset that
+       cuts a host packet. While ``INJECT_STOP`` is set, the local port holds
+       the rest of the cut packet at the port, and it rises only once the stop
+       is cleared.
+     - minor
+     - The specification's core reset section states the condition, and the
+       model expects the rise only after the stop is cleared.
+     - bench run ``core_reset`` (``HOST_ERROR`` stays 0 while the stop holds the
+       cut packet's tail, then rises with ``ahb_irq``)
+   * - H7
+     - The reference model dropped a lone body flit by itself, while the local
+       port discards every flit from it up to the next tail as one packet. The
+       new discard cases send such a flit, and the model then predicted the
+       wrong flits and counts.
+     - minor
+     - The model discards up to the next tail, as the specification states.
+     - bench run ``regs`` (a lone body flit among the discard cases)

@@ -24,9 +24,9 @@ class PackageError(Exception):
     pass
 
 
-def package_files():
+def package_files(prefix=""):
     """Rows of (package path, source folder, source path, made by, reference)."""
-    rows = [(DATABASE, "pnr", "9_final.odb", "make final, last layout stage", ITSELF)]
+    rows = [(DATABASE, "pnr", "9_final.odb", f"make {prefix}final, last layout stage", ITSELF)]
 
     # Views of the routed block
     views = [
@@ -39,7 +39,7 @@ def package_files():
         views.append((f"{TOP}_{corner}.lib", f"{corner} timing model"))
         views.append((f"{TOP}_{corner}.spef", f"{corner} parasitics"))
     for name, text in views:
-        rows.append((f"views/{name}", "views", name, f"make views, {text}", DATABASE))
+        rows.append((f"views/{name}", "views", name, f"make {prefix}views, {text}", DATABASE))
 
     # Sign-off reports
     rows.append(("signoff/report.json", "signoff", "report.json", "sign-off run, verdict and figures", DATABASE))
@@ -54,14 +54,15 @@ def package_files():
 
     # Results of the project's own checks
     rows += [
-        ("power/idle.json", "gatesim", "power/idle.json", "make idle-power, idle run at TT", DATABASE),
+        ("power/idle.json", "gatesim", "power/idle.json", f"make {prefix}idle-power, idle run at TT", DATABASE),
         ("power/idle_power.txt", "gatesim", "idle_power.txt",
-         "make idle-power, idle against full load at TT", DATABASE),
-        ("latency/latency_rtl.txt", "gatesim", "latency_rtl.txt", "make latency-rtl, latency test on the RTL", FROM_RTL),
+         f"make {prefix}idle-power, idle against full load at TT", DATABASE),
+        ("latency/latency_rtl.txt", "gatesim", "latency_rtl.txt",
+         f"make {prefix}latency-rtl, latency test on the RTL", FROM_RTL),
         ("latency/latency_routed.txt", "gatesim", "latency_routed.txt",
-         "make latency-routed, latency test on the routed netlist", DATABASE),
+         f"make {prefix}latency-routed, latency test on the routed netlist", DATABASE),
         ("checks/macro_report.txt", "checks", "macro_report.txt",
-         "make macro-report, macros of the routed database", DATABASE),
+         f"make {prefix}macro-report, macros of the routed database", DATABASE),
     ]
     return rows
 
@@ -89,7 +90,7 @@ def command_pack(args):
         "gatesim": args.gatesim_dir,
         "checks": args.checks_dir,
     }
-    rows = package_files()
+    rows = package_files(args.target_prefix)
 
     # Find every source before anything is copied
     sources = {}
@@ -130,6 +131,7 @@ def command_pack(args):
     stamp = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
     header = [
         f"# {TOP} hand-off package",
+        f"# release {args.release}",
         f"# commit {commit}",
         f"# tree {'dirty' if changes else 'clean'} ({len(changes)} changed or untracked paths)",
     ]
@@ -143,17 +145,21 @@ def command_pack(args):
 
     shutil.rmtree(target, ignore_errors=True)
     partial.rename(target)
-    print(f"handoff: {len(rows)} files and {MANIFEST} in {target}, commit {commit}, "
+    print(f"handoff: {args.release}, {len(rows)} files and {MANIFEST} in {target}, commit {commit}, "
           f"tree {'dirty' if changes else 'clean'}")
 
 
 def read_manifest(path, failures):
     entries = {}
     commit = None
+    release = None
     header_seen = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if line.startswith("# commit "):
             commit = line.split()[2]
+            continue
+        if line.startswith("# release "):
+            release = line[len("# release "):].strip()
             continue
         if line.startswith("#") or not line.strip():
             continue
@@ -170,7 +176,9 @@ def read_manifest(path, failures):
         entries[name] = {"sha256": digest, "reference": fields[4]}
     if commit is None or len(commit) != 40 or any(c not in "0123456789abcdef" for c in commit):
         failures.append(f"{MANIFEST}: no commit")
-    return entries, commit
+    if not release:
+        failures.append(f"{MANIFEST}: names no release")
+    return entries, commit, release
 
 
 def last_line(path):
@@ -221,8 +229,10 @@ def command_check(args):
         print(f"FAIL {MANIFEST}: missing")
         print("HANDOFF FAIL")
         return 1
-    entries, commit = read_manifest(manifest, failures)
-    print(f"handoff-check: manifest lists {len(entries)} files, commit {commit}")
+    entries, commit, release = read_manifest(manifest, failures)
+    print(f"handoff-check: manifest lists {len(entries)} files, commit {commit}, {release or 'no release'}")
+    if args.release and release and release != args.release:
+        failures.append(f"{MANIFEST}: holds {release}, not {args.release}")
 
     expected = {row[0] for row in rows}
     for name in sorted(set(entries) - expected):
@@ -278,6 +288,8 @@ def main():
 
     pack = commands.add_parser("pack", help="gather the package and write its manifest")
     pack.add_argument("--out", required=True)
+    pack.add_argument("--release", required=True, help="the release that the package holds, for its manifest")
+    pack.add_argument("--target-prefix", default="", help="prefix of the make targets named in the manifest")
     pack.add_argument("--pnr-dir", required=True)
     pack.add_argument("--views-dir", required=True)
     pack.add_argument("--signoff-dir", required=True)
@@ -287,6 +299,7 @@ def main():
 
     check = commands.add_parser("check", help="hold a package to its manifest and its database")
     check.add_argument("package")
+    check.add_argument("--release", help="fail unless the manifest names this release")
     check.set_defaults(run=command_check)
 
     args = parser.parse_args()
