@@ -125,6 +125,9 @@ eco-lec-scope-fails: $(ECO_RTL_STAMP)
 	@echo "eco-lec-scope-fails: the extra change fails the scope and is named, as it must"
 
 # Routed ECO netlist against the patched RTL, as lec-final with scan held off.
+# The inner call names the netlist by its absolute path, which no rule makes,
+# and keeps the release's synthesis netlist as the layout's netlist, so that
+# it can't rebuild a layout but still sees a newer netlist.
 # The hints only guide the search, so those of any synthesis of the design serve.
 ECO_FINAL_NETLIST ?= $(ECO_DIR)/pnr/9_final.v
 ECO_LEC_RTL_FILES ?= $(ECO_RTL_FILES)
@@ -132,5 +135,5 @@ ECO_LEC_SYNTH_NAME ?= $(patsubst build/%,%,$(ECO_SYNTH_DIR))
 ECO_LEC_FINAL_NAME ?= eco/lec_final
 
 eco-lec-final: $(ECO_RTL_STAMP) $(ECO_FINAL_NETLIST) | build/$(ECO_LEC_SYNTH_NAME)/grysbok_rtr.v
-	$(MAKE) $(ECO_KEEP_LAYOUT) lec-place PLACED_NETLIST=$(ECO_FINAL_NETLIST) LEC_PLACE_NAME=$(ECO_LEC_FINAL_NAME) \
+	$(MAKE) lec-place PLACED_NETLIST=$(abspath $(ECO_FINAL_NETLIST)) LEC_PLACE_NAME=$(ECO_LEC_FINAL_NAME) \
 	    RTL_FILES='$(ECO_LEC_RTL_FILES)' SYNTH_NAME=$(ECO_LEC_SYNTH_NAME) PNR_NETLIST=$(PNR_NETLIST)
