@@ -47,16 +47,33 @@ endef
 eco-nets: $(ECO_NETS)
 eco-route: $(ECO_PNR_DIR)/8_droute.odb
 
+# A stage is redone when the content of its inputs changes, as in the
+# release's flow
+ECO_SUMS = $(ECO_PNR_DIR)/sums
+
+$(ECO_SUMS)/nets.sum: scripts/eco_nets.py $(PNR_DIR)/9_final.v $(PNR_DIR)/9_final.def pnr-force
+	$(content_sum)
+
+$(ECO_SUMS)/route.sum: $(PNR_DIR)/9_final.odb $(PNR_DIR)/reports/scan_chains.txt $(ECO_NETS) $(ECO_SYNTH_NETLIST) \
+    flow/eco_host_event.tcl flow/eco_frozen.tcl $(PNR_BACKEND) pnr-force
+	$(content_sum)
+
+$(ECO_SUMS)/repair.sum: flow/eco_extract.tcl flow/eco_guard.tcl flow/eco_host_event_hold.tcl \
+    flow/eco_host_event_limits.tcl flow/eco_check.tcl $(PNR_BACKEND) pnr-force
+	$(content_sum)
+
+$(ECO_SUMS)/final.sum: flow/final.tcl flow/clock_report.tcl $(PNR_BACKEND) pnr-force
+	$(content_sum)
+
 # Find the nets that the ECO connects to, by their function in the routed netlist
-$(ECO_NETS): scripts/eco_nets.py $(PNR_DIR)/9_final.v $(PNR_DIR)/9_final.def
+$(ECO_NETS): $(ECO_SUMS)/nets.sum
 	@mkdir -p $(@D)
 	set -o pipefail; python3 scripts/eco_nets.py $(PNR_DIR)/9_final.v $(PNR_DIR)/9_final.def $@.new $(ECO_LIBRARIES) \
 	    2>&1 | tee $(ECO_DIR)/nets.log
 	mv $@.new $@
 
 # The gate changes, the new scan flops, their places and their routes
-$(ECO_PNR_DIR)/8_droute.odb: $(PNR_DIR)/9_final.odb $(ECO_NETS) $(ECO_SYNTH_NETLIST) flow/eco_host_event.tcl flow/eco_frozen.tcl \
-    $(PNR_BACKEND)
+$(ECO_PNR_DIR)/8_droute.odb: $(ECO_SUMS)/route.sum
 	$(call eco_stage,flow/eco_host_event.tcl,8_droute,ECO_START=$(PNR_DIR)/9_final.odb ECO_NETS=$(ECO_NETS) \
 	    ECO_CHAINS=$(PNR_DIR)/reports/scan_chains.txt)
 
@@ -74,8 +91,7 @@ endef
 
 eco-final: $(ECO_PNR_DIR)/9_final.odb $(ECO_PNR_DIR)/9_final.gds
 
-$(ECO_PNR_DIR)/8_eco.odb: $(ECO_PNR_DIR)/8_droute.odb flow/eco_extract.tcl flow/eco_guard.tcl flow/eco_host_event_hold.tcl \
-    flow/eco_host_event_limits.tcl flow/eco_check.tcl
+$(ECO_PNR_DIR)/8_eco.odb: $(ECO_PNR_DIR)/8_droute.odb $(ECO_SUMS)/repair.sum
 	$(call eco_extract,8_droute)
 	$(call eco_stage,flow/eco_guard.tcl,8_eco_guard)
 	$(call eco_stage,flow/eco_host_event_hold.tcl,8_eco_hold)
@@ -85,7 +101,7 @@ $(ECO_PNR_DIR)/8_eco.odb: $(ECO_PNR_DIR)/8_droute.odb flow/eco_extract.tcl flow/
 	$(call eco_stage,flow/eco_check.tcl,8_eco_check_FF,ECO_CORNER=FF)
 	$(call eco_stage,flow/eco_check.tcl,8_eco_check_SS,ECO_CORNER=SS)
 
-$(ECO_PNR_DIR)/9_final.odb: $(ECO_PNR_DIR)/8_eco.odb flow/final.tcl flow/clock_report.tcl
+$(ECO_PNR_DIR)/9_final.odb: $(ECO_PNR_DIR)/8_eco.odb $(ECO_SUMS)/final.sum
 	$(call eco_stage,flow/final.tcl,9_final)
 
 $(ECO_PNR_DIR)/9_final.def $(ECO_PNR_DIR)/9_final.v $(ECO_PNR_DIR)/9_final.spef: $(ECO_PNR_DIR)/9_final.odb ;
@@ -106,10 +122,3 @@ eco-image: $(ECO_ROUTED_IMAGE)
 $(ECO_ROUTED_IMAGE): $(ECO_PNR_DIR)/9_final.def scripts/layout_image.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO_PNR_DIR)/9_final.def LAYOUT_IMAGE=$@ LAYOUT_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit scripts/layout_image.tcl
-
-# A make call that reads the ECO layout with other settings (the checks run
-# the release's rules with PNR_DIR or SYNTH_NAME pointed elsewhere) must not
-# rebuild any layout through them: it takes these options.
-ECO_LAYOUT_FILES = $(addprefix $(ECO_PNR_DIR)/,9_final.odb 9_final.def 9_final.v 9_final.spef 9_final.gds)
-ECO_KEEP_LAYOUT = $(addprefix -o ,$(ECO_LAYOUT_FILES) $(PNR_DIR)/9_final.odb $(PNR_DIR)/9_final.def $(PNR_DIR)/9_final.v \
-    $(PNR_DIR)/9_final.spef $(PNR_DIR)/9_final.gds)

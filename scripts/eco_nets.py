@@ -502,9 +502,10 @@ VALUES = {
 }
 
 
-def prove_equal(design, enable, candidate, fixed, label):
-    """Prove with z3 that the enable equals the candidate while the fixed nets hold their values."""
-    edges, sources = design.cone(enable, set())
+def prove_equal(design, enable, data, candidate, fixed, label):
+    """Prove with z3 that the register's next state, the enable and its D
+    pin together, equals the candidate while the fixed nets hold their
+    values. The counter is held at zero, so its next bit 0 is the event."""
     symbols = {}
 
     def name_of(net):
@@ -512,35 +513,43 @@ def prove_equal(design, enable, candidate, fixed, label):
             symbols[net] = f"n{len(symbols)}"
         return symbols[net]
 
-    lines = ["(set-logic QF_UF)"]
-    body = []
-    for net in edges:
-        cell, pin = design.driver[net]
-        master, pins = design.cells[cell]
-        function = design.functions[master][pin]
-        body.append(f"(assert (= {name_of(net)} {smt_expression(function, lambda token: name_of(pins[token]))}))")
-    for net in sources:
-        if net == "1'b0":
-            body.append(f"(assert (not {name_of(net)}))")
-        elif net == "1'b1":
-            body.append(f"(assert {name_of(net)})")
+    body = cone_equations(design, enable, name_of) + cone_equations(design, data, name_of)
+    _, enable_sources = design.cone(enable, set())
+    _, data_sources = design.cone(data, set())
+    sources = enable_sources | data_sources
     for net, value in fixed.items():
-        if net in sources or net in edges:
+        if net in sources or net in symbols:
             body.append(f"(assert {'' if value else '(not '}{name_of(net)}{'' if value else ')'})")
     kind = candidate[0]
     nets = candidate[1:]
-    for net in nets:
-        if net not in edges and net not in sources:
-            raise SystemExit(f"{label}: {net} is not behind the clock gate")
     if kind == "NET":
         made = name_of(nets[0])
     else:
         made = GATES[kind](*[name_of(net) for net in nets])
-    body.append(f"(assert (not (= {name_of(enable)} {made})))")
-    lines += [f"(declare-const {symbol} Bool)" for symbol in symbols.values()]
-    lines += body
+    body.append(f"(assert (not (= (and {name_of(enable)} {name_of(data)}) {made})))")
+    lines = ["(set-logic QF_UF)"] + [f"(declare-const {symbol} Bool)" for symbol in symbols.values()] + body
     lines.append("(check-sat)")
-    return solve(lines, label), len(edges)
+    return solve(lines, label), len(symbols)
+
+
+def prove_clear_loads(design, enable, data, clear_terms, label):
+    """Prove that a clear with the reset released opens the clock gate and
+    finds 0 on the D pin, so that a gate in front of the D pin decides the
+    register's next state in that cycle."""
+    symbols = {}
+
+    def name_of(net):
+        if net not in symbols:
+            symbols[net] = f"n{len(symbols)}"
+        return symbols[net]
+
+    body = cone_equations(design, enable, name_of) + cone_equations(design, data, name_of)
+    for net, value in clear_terms.items():
+        body.append(f"(assert {'' if value else '(not '}{name_of(net)}{'' if value else ')'})")
+    body.append(f"(assert (not (and {name_of(enable)} (not {name_of(data)}))))")
+    lines = ["(set-logic QF_UF)"] + [f"(declare-const {symbol} Bool)" for symbol in symbols.values()] + body
+    lines.append("(check-sat)")
+    return solve(lines, label)
 
 
 def candidates(nets):
@@ -612,7 +621,8 @@ def main():
         for other in [core_reset, "u_regs.u_core.cmd_clear_counters"] + [f"{unit}.{name}[{bit}]" for bit in range(16)]:
             blocked.add(design.cells[design.register(other)][1]["QN"])
         cuts, boundary, enable = event_net(design, register, blocked, neutral)
-        target = held[enable]
+        data = design.cells[design.register(register)][1]["D"]
+        target = held[enable] & held[data]
         ones = bin(target).count("1")
         fixed = {net: True for net in blocked}
         fixed[design.cells[design.register(core_reset)][1]["QN"]] = False
@@ -624,15 +634,20 @@ def main():
             if value != target:
                 continue
             tried += 1
-            proved, size = prove_equal(design, enable, candidate, fixed, register)
+            proved, size = prove_equal(design, enable, data, candidate, fixed, register)
             if proved:
                 chosen = candidate
                 break
             log(f"{register}: {candidate} matches the samples but not the proof")
         if chosen is None:
             raise SystemExit(f"{register}: no net or gate over {cuts + boundary} is proved to carry the event")
+        clear_terms = {design.cells[design.register(core_reset)][1]["QN"]: False,
+                       design.cells[design.register("u_regs.u_core.cmd_valid")][1]["QN"]: False,
+                       design.cells[design.register("u_regs.u_core.cmd_clear_counters")][1]["QN"]: False}
+        if not prove_clear_loads(design, enable, data, clear_terms, register):
+            raise SystemExit(f"{register}: a clear does not always open the clock gate with 0 on the D pin")
         found[f"event,{unit}.{name}"] = chosen
-        log(f"{register}: event {chosen} proved over {size} cells ({tried} tried)")
+        log(f"{register}: event {chosen} proved over {size} nets ({tried} tried)")
         log(f"{register}: enable {enable}, {ones} of {WIDTH} samples set")
 
     # Free simulation for functions of registers and ports
