@@ -111,7 +111,7 @@ lec-final: $(FINAL_NETLIST)
 # Fail early when a tool that the build names is missing
 .PHONY: tools-present
 tools-present:
-	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) signoff openroad verilator; do \
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) signoff openroad verilator z3 patch; do \
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools present"
