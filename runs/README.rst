@@ -205,3 +205,39 @@ every later run with it.
      - 0
      - 9,963
      - ``s11_release.rst``
+   * - E02
+     - commits b86c9c2 to 0abf46a, the Release 1.2 functional ECO on the
+       Release 1.1 layout
+     - attempts A to H of the gate changes, their places and their proofs;
+       whole sign-off of the ECO configuration (failed only the equivalence
+       check, stopped undecided, and the record, which had no row)
+     - +16.2 to +58.4 (ECO, SS); +67.0 (sign-off)
+     - 0
+     - +9.3 to +12.1 (ECO, FF); +12.1 (sign-off)
+     - 0
+     - 0
+     - 9,971
+     - ``e02_host_event_eco.rst``
+   * - S13
+     - commit 0abf46a, the Release 1.1 layout (equal to S10's)
+     - whole sign-off of the release configuration with ``--release``:
+       SIGNOFF PASS, Release 1.1 beside Release 1.2
+     - +67.1 (sign-off, extracted)
+     - 0
+     - +11.7 (FF, both modes)
+     - 0
+     - 0
+     - 9,963
+     - ``s13_release.rst``
+   * - S12
+     - commit 0abf46a, a clean checkout
+     - ``make signoff`` with ``--record``, both configurations: Release 1.1
+       SIGNOFF PASS; Release 1.2 every check but ``equiv``, which stopped
+       undecided (SIGNOFF FAIL, OPEN with the pending row)
+     - +67.1 (1.1) and +67.0 (1.2), sign-off
+     - 0
+     - +11.7 (1.1) and +12.1 (1.2), FF, both modes
+     - 0
+     - 0
+     - 9,963 and 9,971
+     - ``s12_release12_signoff.rst``
