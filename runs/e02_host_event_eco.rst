@@ -217,8 +217,9 @@ Attempts
        left no counterexample.
      - ``patience = 6`` in the ECO configuration. A run at ``patience = 4``
        still left 4,934 registers undecided after the second pass's 40
-       minutes, and so did S12 at ``patience = 6``: the check stays open as a
-       limit of the command
+       minutes, and so did S12 at ``patience = 6`` and a run of the check
+       alone at ``patience = 12`` (8,940 s): the check stays open as a limit
+       of the command
 
 Left open
 ---------
