@@ -237,3 +237,23 @@ eco-handoff-check:
 # Show the check failing on the ECO package labelled as the release it starts from
 eco-handoff-release-fails:
 	$(MAKE) --no-print-directory handoff-release-fails $(ECO_HANDOFF_VARS) HANDOFF_OTHER_RELEASE='$(HANDOFF_RELEASE)'
+
+# Structure of the registers' cones in the ECO layout against three
+# syntheses: Release 1.1's, the patched copy's and the probe's (the patched
+# copy with the released link unit). It explains the undecided points of
+# sign-off's equivalence check, whose list it reads, and judges nothing.
+ECO_CONES_DIR = $(ECO_CHECKS_DIR)/cones
+ECO_EQUIV_POINTS ?= $(ECO_SIGNOFF_OUT)/equiv/points.txt
+
+.PHONY: eco-cones
+
+eco-cones: $(ECO_SYNTH_NETLIST) $(ECO_PROBE_NETLIST)
+	@test -f $(ECO_EQUIV_POINTS) || { echo "no list of undecided points: $(ECO_EQUIV_POINTS)"; exit 1; }
+	@test -f $(ECO_LAYOUT)/9_final.v || { echo "no ECO layout netlist: $(ECO_LAYOUT)/9_final.v"; exit 1; }
+	mkdir -p $(ECO_CONES_DIR)
+	set -o pipefail; python3 scripts/cone_compare.py $(ECO_LAYOUT)/9_final.v $(SYNTH_NETLIST) --points $(ECO_EQUIV_POINTS) \
+	    | tee $(ECO_CONES_DIR)/release_synthesis.txt
+	set -o pipefail; python3 scripts/cone_compare.py $(ECO_LAYOUT)/9_final.v $(ECO_SYNTH_NETLIST) --points $(ECO_EQUIV_POINTS) \
+	    | tee $(ECO_CONES_DIR)/patched_synthesis.txt
+	set -o pipefail; python3 scripts/cone_compare.py $(ECO_LAYOUT)/9_final.v $(ECO_PROBE_NETLIST) --points $(ECO_EQUIV_POINTS) \
+	    | tee $(ECO_CONES_DIR)/probe_synthesis.txt
