@@ -241,3 +241,15 @@ every later run with it.
      - 0
      - 9,963 and 9,971
      - ``s12_release12_signoff.rst``
+   * - E03
+     - commit 64da07b, the Release 1.2 layout (equal to S12's)
+     - sign-off's ``equiv`` alone on the ECO configuration, tried again (the
+       same 4,934 registers undecided after 91 minutes, OPEN); the registers'
+       cones against three syntheses (``make eco-cones``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``e03_equiv_cones.rst
