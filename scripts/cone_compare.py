@@ -11,6 +11,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_]\S*)\s*\((.*?)\);"
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 KEYWORDS = {"module", "input", "output", "wire", "assign", "inout", "reg"}
 BUCKETS = (0.95, 0.8, 0.6, 0.0)
+XOR_CLASS = {"XOR2", "XNOR2", "FA", "HA"}
 
 
 # Strip drive strength and threshold from a cell name
@@ -108,6 +109,7 @@ class Netlist:
         todo = self.roots(register)
         seen = set()
         found = set()
+        xor_cells = set()
         while todo:
             net = todo.pop()
             if net in seen:
@@ -117,10 +119,12 @@ class Netlist:
             if source is None or is_boundary(self.cells[source][0]):
                 continue
             found.add(self.support(net))
+            if function(self.cells[source][0]) in XOR_CLASS:
+                xor_cells.add(source)
             for pin, input_net in self.cells[source][1].items():
                 if pin not in OUTPUT_PINS:
                     todo.append(input_net)
-        return found
+        return found, len(xor_cells)
 
 
 def main():
@@ -158,8 +162,8 @@ def main():
     for index, register in enumerate(common):
         if index and index % 5000 == 0:
             print(f"cone_compare: {index} of {len(common)} registers compared", flush=True)
-        points_a = a.points(register)
-        points_b = b.points(register)
+        points_a, xors = a.points(register)
+        points_b, _ = b.points(register)
         union = points_a | points_b
         share = len(points_a & points_b) / len(union) if union else 1.0
         name = register.split("$")[0]
@@ -167,7 +171,7 @@ def main():
         if group == "undecided":
             matched.add(name)
         shares[group].append(share)
-        units[(group, name.split(".")[0])].append(share)
+        units[(group, name.split(".")[0])].append((share, xors))
 
     print(f"registers in both: {len(common)}")
     if args.points:
@@ -185,9 +189,11 @@ def main():
             counts.append(sum(1 for v in values if low <= v < high))
         print(f"{group:9s}  {len(values):9d}  " + "  ".join(f"{c:6d}" for c in counts)
               + f"  {statistics.median(values):6.3f}  {min(values):5.3f}")
-    print("by unit: group, unit, registers, median share")
+    print("by unit: group, unit, registers, median share, median XOR-class cells in A's cone")
     for (group, unit), values in sorted(units.items()):
-        print(f"  {group:9s}  {unit:12s}  {len(values):6d}  {statistics.median(values):.3f}")
+        share = statistics.median(v[0] for v in values)
+        xors = statistics.median(v[1] for v in values)
+        print(f"  {group:9s}  {unit:19s}  {len(values):6d}  {share:.3f}  {xors:5.0f}")
     if undecided - matched:
         print("not found: " + " ".join(sorted(undecided - matched)[:10]))
         return 1
