@@ -229,5 +229,6 @@ Left open
   repair. Sign-off lists them as resized, and no start cell moved.
 - The net finder's proofs rest on the routed netlist that the router writes
   and on the cells' Liberty functions. The routed ECO netlist is proved
-  against the patched RTL as a whole (``make eco-lec-final``) and by
-  sign-off's ``rtl`` and ``equiv`` checks.
+  against the patched RTL as a whole (``make eco-lec-final``). Sign-off's
+  ``rtl`` check passes but rests on random cycles for 4,977 of its 47,108
+  points, and its ``equiv`` check left 4,934 registers undecided (run E03).

@@ -93,7 +93,8 @@ the ECO layout with the synthesis of the patched RTL. Its solver's first pass
 60 minutes by ``patience = 6``, decided none of them: a run at ``patience = 4``
 in E02 left the same 4,934. No register was found different. ``make
 eco-lec-final`` proves the same routed netlist equal to the patched RTL in 108
-s, and sign-off's ``rtl`` check of it passes. The check is listed in
+s, and sign-off's ``rtl`` check of it passes, resting on 20,000 random
+cycles for 4,977 of its 47,108 points (its note). The check is listed in
 ``signoff/pending`` as a limit of the command. With that row the ECO
 configuration's verdict is OPEN, and its release run (``--release``), which
 allows nothing open, was not made.
