@@ -145,9 +145,10 @@ Release 1.2
 The host discard event and the counter clear order were planned as a
 functional ECO on the Release 1.1 layout: gates added by hand beside the
 changed registers, the start cells locked, and only the touched nets routed
-again. Working the plan through the layout showed the faults below. Each is
-fixed in the ECO's scripts, and the runs that cover them are in the record of
-run E02.
+again. Working the plan through the layout showed the faults H1 to H7
+below. Each is fixed in the ECO's scripts, and the runs that cover them are
+in the record of run E02. H8 came from review draws of the mutant check after
+the ECO (run M01) and is fixed in the Release 1.2 bench.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,16 @@ run E02.
      - minor
      - The model discards up to the next tail, as the specification states.
      - bench run ``regs`` (a lone body flit among the discard cases)
+   * - H8
+     - The plan took the bench's mutant score from sign-off's default draw (29
+       of 30). Three review draws caught 22 to 25 of 30, under the bar of
+       85%, because many paths were reached with one link, one context or one
+       timing only: a cut on link w, debts of most nodes, the sequence wrap
+       with an acknowledgement packet in the window, route choices between
+       unequally loaded outputs.
+     - serious
+     - New cases in the ``retry``, ``reorder``, ``link_events`` and ``routes``
+       runs, each failing on a survivor for a rule of the specification. The
+       link peer repeats its nack on every new pass of a failed flit.
+     - run M01 (the same draws catch 27 to 28 of 30) and sign-off's
+       ``mutants`` check in run S14

@@ -252,4 +252,27 @@ every later run with it.
      - not run
      - not run
      - not read
-     - ``e03_equiv_cones.rst
+     - ``e03_equiv_cones.rst``
+   * - M01
+     - commits 7dfb077 and dab7650, the patched RTL
+     - review draws of sign-off's mutant check (seeds 2 to 4, and 2 for the
+       release configuration): 66.7% to 83.3% caught before the new bench
+       cases, 90.0% to 93.3% after
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``m01_mutant_review.rst``
+   * - S14
+     - commit dab7650, the Release 1.2 layout (equal to S12's)
+     - whole sign-off of the ECO configuration with the new bench cases:
+       SIGNOFF OPEN, every check but ``equiv``
+     - +67.0 (sign-off, extracted)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 9,971
+     - ``s14_eco_bench_signoff.rst``

@@ -1,5 +1,5 @@
 E03: sign-off's equivalence check of the ECO, tried again, and why it stops
-==========================================================================
+===========================================================================
 
 Sign-off's ``equiv`` check of the ECO configuration is the one check that
 keeps Release 1.2 from SIGNOFF PASS (runs E02 and S12). It compares the routed
