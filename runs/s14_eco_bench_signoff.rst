@@ -68,3 +68,11 @@ in S12. The review draws with the new bench are in M01.
 (``.ci/run`` from a fresh clone with an empty ``HOME``) passed at commit
 2b95c27 in 15.6 minutes, its ``ci-eco-signoff`` step running the ECO
 configuration's ``design`` and ``bench`` with the new cases.
+
+At commit 8de287b, which adds only records and documents, CI failed once
+and then passed in 13.1 minutes. The failure came in the release
+configuration's ``mutants`` check, whose RTL and bench are those of Release
+1.1: ``the bench did not start: prlimit: failed to execute
+.../bench0/test=link_events.sh: Text file busy``. The sign-off command wrote a
+run script and started it while the file was still open, a race inside the
+command. A run that meets it fails, as it should, and is run again.
