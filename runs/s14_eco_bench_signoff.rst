@@ -73,6 +73,7 @@ At commit 8de287b, which adds only records and documents, CI failed once
 and then passed in 13.1 minutes. The failure came in the release
 configuration's ``mutants`` check, whose RTL and bench are those of Release
 1.1: ``the bench did not start: prlimit: failed to execute
-.../bench0/test=link_events.sh: Text file busy``. The sign-off command wrote a
-run script and started it while the file was still open, a race inside the
-command. A run that meets it fails, as it should, and is run again.
+.../bench0/test=link_events.sh: Text file busy``. That message means the
+script that the command had just written was still open for writing when it
+was started, which no input of the project decides. A run that meets it
+fails, as it should, and is run again.
