@@ -282,6 +282,13 @@ transmitter sends every held flit again from the oldest, and its receiver sends
 its current acknowledgement once.
 No flit is lost by a retrain.
 
+Note that a negative acknowledgement that is due to leave in the cycle in
+which ``link_X_up`` falls is dropped. The receiver takes it as sent while the
+transmitter already sends an idle word, and ``NACKS`` and ``LINK_ERROR`` have
+counted it. Releases 1.1 and 1.2 both behave this way. No flit is lost,
+because the peer sends every held flit again when the link returns and the
+receiver keeps its expected sequence.
+
 Link restart
 ~~~~~~~~~~~~
 
@@ -548,7 +555,8 @@ Register map
      - ``NACKS``
      - RO, snapshot
      - 0
-     - [15:0] negative acknowledgements sent on link L
+     - [15:0] negative acknowledgements sent on link L, and one dropped by a
+       pause (see `Link pause`_)
    * - 0x048 + 0x10 * L
      - ``REPLAYS``
      - RO, snapshot
