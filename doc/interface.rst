@@ -284,8 +284,8 @@ No flit is lost by a retrain.
 
 Note that a negative acknowledgement that is due to leave in the cycle in
 which ``link_X_up`` falls is dropped. The receiver takes it as sent while the
-transmitter already sends an idle word, and ``NACKS`` and ``LINK_ERROR`` have
-counted it. Releases 1.1 and 1.2 both behave this way. No flit is lost,
+transmitter already sends an idle word, and it is counted in ``NACKS`` and
+raises ``LINK_ERROR``. Releases 1.1 and 1.2 both behave this way. No flit is lost,
 because the peer sends every held flit again when the link returns and the
 receiver keeps its expected sequence.
 
