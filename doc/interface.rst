@@ -389,7 +389,10 @@ keeps ``loc_in_ready`` running:
   flits that follow up to the host's tail are discarded.
 
 A head that arrives while the host's previous packet has no tail closes that
-packet with a cut marker, and counts an error, before it is stamped.
+packet with a cut marker, and counts an error, before it is stamped. A packet
+whose fourth flit is not a tail counts one error when that flit is taken,
+whatever follows it. A head that follows needs no marker, because the fourth
+flit already closed the packet.
 
 Ejection
 ~~~~~~~~
