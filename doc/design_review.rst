@@ -148,7 +148,8 @@ changed registers, the start cells locked, and only the touched nets routed
 again. Working the plan through the layout showed the faults H1 to H7
 below. Each is fixed in the ECO's scripts, and the runs that cover them are
 in the record of run E02. H8 came from review draws of the mutant check after
-the ECO (run M01) and is fixed in the Release 1.2 bench.
+the ECO (run M01) and is fixed in the Release 1.2 bench, and H9 and H10 from
+the survivors and weaknesses that M01 left (run M02).
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +240,26 @@ the ECO (run M01) and is fixed in the Release 1.2 bench.
        link peer repeats its nack on every new pass of a failed flit.
      - run M01 (the same draws catch 27 to 28 of 30) and sign-off's
        ``mutants`` check in run S14
+   * - H9
+     - No case checked a counter at 0xFFFF, a stored tail held in the write
+       queue behind a read while the next head waits, or ``REPLAYS`` against
+       the clearing command. The ``link_events`` run's stray flits were sent
+       long after ``CONFIG_VALID``, so its check never met one. Survivors of
+       the review draws sat in the first two.
+     - serious
+     - A saturation case drives all twelve link counters past 0xFFFF at once.
+       A reorder case puts a four-flit packet's tail behind a read with the
+       next head at the input. A replay by timeout joins the clear-order
+       sweep, paired with ``TIMEOUT``. The west peer sends its stray flits
+       while the block waits for its configuration.
+     - run M02 (review draws catch 27 to 29 of 30) and sign-off's ``bench``
+       and ``mutants`` checks in run S15
+   * - H10
+     - The model counted no host error for a packet whose fourth flit is not
+       a tail when a new head follows, and the local port counts one at the
+       fourth flit. The specification's Injection section read both ways.
+     - minor
+     - The specification states that such a packet counts one error when its
+       fourth flit is taken, and the model follows it.
+     - bench run ``regs`` (the seventh discard kind, with its event and
+       interrupt)

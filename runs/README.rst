@@ -276,3 +276,26 @@ every later run with it.
      - 0
      - 9,971
      - ``s14_eco_bench_signoff.rst``
+   * - M02
+     - commit b22b569, the patched RTL
+     - cases for the survivors and weaknesses that M01 left; review draws of
+       sign-off's mutant check (seeds 2 to 4): 90.0% to 96.7% caught
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``m02_bench_review.rst``
+   * - S15
+     - commit b22b569, the Release 1.2 layout (equal to S12's)
+     - whole sign-off of the ECO configuration with the cases of M02:
+       SIGNOFF OPEN, every check but ``equiv``, which stays undecided on the
+       same registers
+     - +67.0 (sign-off, extracted)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 9,971
+     - ``s15_eco_bench_signoff.rst``
