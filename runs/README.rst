@@ -299,3 +299,16 @@ every later run with it.
      - 0
      - 9,971
      - ``s15_eco_bench_signoff.rst``
+   * - S16
+     - commit b22b569, clean checkout, both layouts equal to S15's byte for
+       byte
+     - ``make signoff`` with ``--record``: Release 1.1 SIGNOFF PASS, Release
+       1.2 SIGNOFF OPEN on ``equiv`` alone, ECO hand-off check failed on that
+       verdict
+     - +67.0 (sign-off, extracted)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 9,963 / 9,971
+     - ``s16_clean_signoff.rst``
