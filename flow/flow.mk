@@ -101,6 +101,9 @@ $(PNR_SUMS)/scan_order.sum: $(PNR_BACKEND) flow/scan_order.tcl pnr-force
 $(PNR_DIR)/6_scan_order.odb: $(PNR_DIR)/6_cts_tree.odb $(PNR_SUMS)/scan_order.sum
 	$(call run_stage,flow/scan_order.tcl,6_scan_order)
 
+# Name the chain report that the scan order stage writes, for parallel make
+$(PNR_DIR)/reports/scan_chains.txt: $(PNR_DIR)/6_scan_order.odb ;
+
 $(PNR_SUMS)/cts.sum: $(PNR_BACKEND) flow/cts_repair.tcl flow/clock_report.tcl pnr-force
 	$(content_sum)
 
