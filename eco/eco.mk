@@ -32,7 +32,7 @@ $(ECO_RTL_FILES): $(ECO_RTL_STAMP) ;
 # Layout of the ECO, on the Release 1.1 routed database
 ECO_PNR_DIR = $(ECO_DIR)/pnr
 ECO_NETS = $(ECO_DIR)/nets.tcl
-ECO_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) \
+ECO_PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(ECO_SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) \
     PNR_DIR=$(ECO_PNR_DIR) REPLAY_ARRANGEMENT=$(REPLAY_ARRANGEMENT)
 ECO_LIBRARIES = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
@@ -54,7 +54,7 @@ ECO_SUMS = $(ECO_PNR_DIR)/sums
 $(ECO_SUMS)/nets.sum: scripts/eco_nets.py $(PNR_DIR)/9_final.v $(PNR_DIR)/9_final.def pnr-force
 	$(content_sum)
 
-$(ECO_SUMS)/route.sum: $(PNR_DIR)/9_final.odb $(PNR_DIR)/reports/scan_chains.txt $(ECO_NETS) \
+$(ECO_SUMS)/route.sum: $(PNR_DIR)/9_final.odb $(PNR_DIR)/reports/scan_chains.txt $(ECO_NETS) $(ECO_SYNTH_NETLIST) \
     flow/eco_host_event.tcl flow/eco_frozen.tcl $(PNR_BACKEND) pnr-force
 	$(content_sum)
 
