@@ -255,6 +255,17 @@ replay pass, and the receiver sends the negative acknowledgement again, because
 the first one may have been lost while the pass holds only flits that it already
 has. A bad CRC counts as a failed flit only in the running state.
 
+A packet is open on a link from the acceptance of its head (type ``01``) until
+the acceptance of its tail, or until a restart closes it with a cut marker. A
+body or tail flit that arrives while no packet is open is an orphan flit. The
+receiver tests it like any other flit and accepts it when it passes, so the
+expected sequence advances and the flit is acknowledged. It is then written to
+no virtual channel and counted in no register. The room test uses the channel
+of the last head of type ``01`` accepted on the link (channel 0 after a core
+reset). If that channel is full, the orphan flit is negatively acknowledged,
+counted in ``NACKS`` and raises ``LINK_ERROR`` like any flit without room, and
+it is dropped once a replay finds room. Release 1.1 behaves the same.
+
 The acknowledgement fields of a good word are acted on in the same cycle as its
 flit, whether or not the flit is accepted.
 
