@@ -312,3 +312,16 @@ every later run with it.
      - 0
      - 9,963 / 9,971
      - ``s16_clean_signoff.rst``
+   * - E05
+     - commit 0eae03a, both layouts rebuilt from an empty build folder on a
+       new machine
+     - sign-off's ``equiv`` alone on the ECO configuration, tried again with
+       the command reinstalled: the same 4,934 registers undecided after 76
+       minutes, OPEN
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``e05_equiv_retry.rst``
