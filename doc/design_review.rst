@@ -263,3 +263,28 @@ the survivors and weaknesses that M01 left (run M02).
        fourth flit is taken, and the model follows it.
      - bench run ``regs`` (the seventh discard kind, with its event and
        interrupt)
+   * - H11
+     - The specification defined no outcome for a body or tail flit that
+       reaches a link while no packet is open there, and no case sent one. A
+       review draw's mutant that writes such a flit into a channel survived
+       (run M02).
+     - minor
+     - The specification (Receiver) states that the flit is acknowledged,
+       written to no channel and counted nowhere, and that it is nacked and
+       counted while the channel of the link's last head is full, as both
+       releases do.
+     - bench run ``link_events`` (a body and a tail flit with no open packet
+       on every link, then two packets behind them), run M03
+   * - H12
+     - The cases of H9 left three gaps: no bad-CRC word reached a link before
+       ``CONFIG_VALID``, no core reset cleared a saturated counter, and the
+       held tail was met at two fixed offsets out of six, so a change of one
+       or two cycles could move it out of reach without a failure.
+     - minor
+     - Every link gets a word with a bad CRC before the configuration, which
+       must count in ``CRC_ERRORS`` and raise ``LINK_ERROR`` alone. Every
+       link's ``CRC_ERRORS`` is saturated ahead of the ``core_reset`` run's
+       reset and must count from 0 after it. The held-tail sweep runs from 4
+       cycles before to 8 after the releasing packet, where the present RTL
+       holds the tail at 1 and 3.
+     - bench runs ``link_events``, ``core_reset`` and ``reorder``, run M03

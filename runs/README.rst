@@ -325,3 +325,28 @@ every later run with it.
      - not run
      - not read
      - ``e05_equiv_retry.rst``
+   * - M03
+     - commits ef166eb and d6d8c1a, the patched RTL
+     - cases for the orphan flit, a bad-CRC word before the configuration, a
+       core reset's clear of saturated counters and a wider held-tail sweep;
+       review draws of sign-off's mutant check (seeds 2 to 4): 93.3% to 100%
+       caught
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``m03_bench_gaps.rst``
+   * - S17
+     - commit d6d8c1a, the Release 1.2 layout of E05
+     - whole sign-off of the ECO configuration with the cases of M03, with
+       ``--record``: SIGNOFF OPEN, every check but ``equiv``, which stays
+       undecided on the same registers; the record file is unchanged
+     - +67.0 (sign-off, extracted)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 9,971
+     - ``s17_eco_bench_signoff.rst``
