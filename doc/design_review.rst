@@ -274,7 +274,8 @@ the survivors and weaknesses that M01 left (run M02).
        counted while the channel of the link's last head is full, as both
        releases do.
      - bench run ``link_events`` (a body and a tail flit with no open packet
-       on every link, then two packets behind them), run M03
+       on every link, then two packets behind them, and a body flit on link
+       e while the last head's channel is full), runs M03 and S18
    * - H12
      - The cases of H9 left three gaps: no bad-CRC word reached a link before
        ``CONFIG_VALID``, no core reset cleared a saturated counter, and the

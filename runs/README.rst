@@ -350,3 +350,15 @@ every later run with it.
      - 0
      - 9,971
      - ``s17_eco_bench_signoff.rst``
+   * - S18
+     - commit 21d3d9c, the Release 1.2 layout of E05
+     - a case for an orphan flit into a full channel; sign-off's ``design``,
+       ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on the ECO
+       configuration: all pass (PARTIAL)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``s18_orphan_full_channel.rst``

@@ -128,6 +128,4 @@ Not done
 - Only ``CRC_ERRORS`` is saturated ahead of a core reset. Each other counter
   would cost at least another 65,535 cycles.
 - The orphan flit is sent only while the channel of the link's last head has
-  room. The nack and count that a full channel gives (interface
-  specification, Receiver) were seen once in a copy of the bench on link e
-  (``NACKS`` 17 after 60 cycles, ``EVENTS`` 0x1) but are not a case.
+  room. A case for a full channel followed in run S18.
