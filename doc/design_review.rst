@@ -149,7 +149,9 @@ again. Working the plan through the layout showed the faults H1 to H7
 below. Each is fixed in the ECO's scripts, and the runs that cover them are
 in the record of run E02. H8 came from review draws of the mutant check after
 the ECO (run M01) and is fixed in the Release 1.2 bench, and H9 and H10 from
-the survivors and weaknesses that M01 left (run M02).
+the survivors and weaknesses that M01 left (run M02). H11 and H12 came from
+reading the RTL and from the gaps that M02 left (runs M03 and S18), and H13
+from the gaps that S18 left (run S19).
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +291,19 @@ the survivors and weaknesses that M01 left (run M02).
        cycles before to 8 after the releasing packet, where the present RTL
        holds the tail at 1 and 3.
      - bench runs ``link_events``, ``core_reset`` and ``reorder``, run M03
+   * - H13
+     - The cases of H11 and H12 left two gaps: the orphan flit met a full
+       channel 1 only, so a room test fixed on channel 1, or a last-head
+       channel that a core reset sets to 1, passed; and ``HOST_ERRORS``, a
+       counter that the patch changes, was never saturated, so neither its
+       clear nor the core reset was seen to bring it back from 0xFFFF.
+     - minor
+     - The orphan flit also meets a full channel 0 behind a last head in
+       channel 0, and a channel 0 filled by single flits before any head
+       since the core reset (a single flit sets no last head). The host
+       sends lone tail flits beside the counter rounds of the ``retry`` run
+       and the saturation ahead of the core reset, so that ``HOST_ERRORS``
+       passes 0xFFFF before ``CLEAR_COUNTERS`` and before the core reset.
+       ``NACKS`` and ``REPLAYS`` are still not saturated ahead of a core
+       reset.
+     - bench runs ``link_events``, ``retry`` and ``core_reset``, run S19

@@ -362,3 +362,16 @@ every later run with it.
      - not run
      - not read
      - ``s18_orphan_full_channel.rst``
+   * - S19
+     - commit 98aa66e, the Release 1.2 layout of E05
+     - the orphan flit in three channel layouts and ``HOST_ERRORS``
+       saturated ahead of the clear and the core reset; sign-off's
+       ``design``, ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on
+       the ECO configuration: all pass (PARTIAL)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``s19_orphan_layouts.rst``
