@@ -375,3 +375,15 @@ every later run with it.
      - not run
      - not read
      - ``s19_orphan_layouts.rst``
+   * - E06
+     - commit 3873390, the layouts of E05
+     - sign-off's ``equiv`` alone on the ECO configuration, tried again as
+       the machine's notes ask for every 'tool:' row: the same 4,934
+       registers undecided after 77 minutes, OPEN
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``e06_equiv_retry.rst``
