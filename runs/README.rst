@@ -378,7 +378,7 @@ every later run with it.
    * - E06
      - commit 3873390, the layouts of E05
      - sign-off's ``equiv`` alone on the ECO configuration, tried again as
-       the machine's notes ask for every 'tool:' row: the same 4,934
+       every 'tool:' row is in a new session: the same 4,934
        registers undecided after 77 minutes, OPEN
      - not read
      - not read

@@ -1,9 +1,10 @@
 E06: sign-off's equivalence check of the ECO, tried once more
 =============================================================
 
-The machine's notes ask that every pending row whose reason starts with
-'tool:' be tried again. Release 1.2 has one, sign-off's ``equiv`` on the ECO
-configuration, so it was run again with the command as installed (1.6d).
+A pending row whose reason starts with 'tool:' is tried again in each new
+working session, since the command may have changed. Release 1.2 has one,
+sign-off's ``equiv`` on the ECO configuration, so it was run again with the
+command as installed (1.6d).
 
 The run
 -------
