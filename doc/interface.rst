@@ -262,9 +262,10 @@ receiver tests it like any other flit and accepts it when it passes, so the
 expected sequence advances and the flit is acknowledged. It is then written to
 no virtual channel and counted in no register. The room test uses the channel
 of the last head of type ``01`` accepted on the link (channel 0 after a core
-reset). If that channel is full, the orphan flit is negatively acknowledged,
-counted in ``NACKS`` and raises ``LINK_ERROR`` like any flit without room, and
-it is dropped once a replay finds room. Release 1.1 behaves the same.
+reset). A single flit (type ``00``) sets no last head. If that channel is
+full, the orphan flit is negatively acknowledged, counted in ``NACKS`` and
+raises ``LINK_ERROR`` like any flit without room, and it is dropped once a
+replay finds room. Release 1.1 behaves the same.
 
 The acknowledgement fields of a good word are acted on in the same cycle as its
 flit, whether or not the flit is accepted.
