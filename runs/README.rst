@@ -387,3 +387,16 @@ every later run with it.
      - not run
      - not read
      - ``e06_equiv_retry.rst``
+   * - S20
+     - commit 62b4ebf, clean checkout, both layouts equal to E05's byte for
+       byte
+     - ``make signoff`` with ``--record`` and the bench of S19: Release 1.1
+       SIGNOFF PASS, Release 1.2 SIGNOFF OPEN on ``equiv`` alone, ECO
+       hand-off check failed on that verdict; the record file is unchanged
+     - +67.1 / +67.0 (sign-off, extracted)
+     - 0
+     - +11.7 / +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 9,963 / 9,971
+     - ``s20_clean_signoff.rst``
