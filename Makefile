@@ -7,6 +7,11 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/grysbok_rtr.toml
 
+# Testbench of the release: the bench in tb/ with the release's own cases
+TB_DIR = build/bench/tb
+TB_STAMP = build/bench/tb.sha256
+TB_PATCH = eco/bench/tb.patch
+
 include tools/tools.mk
 -include tools/sim.mk
 include flow/flow.mk
@@ -17,17 +22,22 @@ include flow/flow.mk
 -include scripts/handoff.mk
 -include flow/census.mk
 -include model/model.mk
-include eco/eco.mk
--include tools/eco.mk
--include eco/bench.mk
--include tools/eco_lec.mk
--include eco/checks.mk
 
-.PHONY: all platform ci-signoff ci-eco-signoff early ci check clean FORCE
+.PHONY: all platform bench-sources ci-signoff early ci check clean FORCE
 
 FORCE:
 
 all: place
+
+# Apply the patch to a copy of tb/ when the content of either changes
+bench-sources: $(TB_STAMP)
+
+$(TB_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(shell find tb -type f)) $(TB_PATCH) > $@.new
+	@if cmp -s $@.new $@ && test -d $(TB_DIR); then rm $@.new; else \
+	    rm -rf $(TB_DIR) && cp -r tb $(TB_DIR) && patch -p1 -s -d $(dir $(TB_DIR)) --no-backup-if-mismatch < $(TB_PATCH) \
+	    && mv $@.new $@ && echo "bench sources written to $(TB_DIR)"; fi
 
 # Build the platform copy without the withdrawn memory
 platform: $(PLATFORM_STAMP)
@@ -36,22 +46,17 @@ $(PLATFORM_STAMP): scripts/tech_setup.sh FORCE
 	scripts/tech_setup.sh $(PLATFORM_DIR)
 
 # Run the sign-off checks that need only the sources
-ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+CI_SIGNOFF_JOBS ?= 8
 
-# Run the ECO configuration's design and bench checks on the patched RTL and bench
-CI_ECO_SIGNOFF_OUT = build/signoff/ci_$(ECO_NAME)
-CI_ECO_SIGNOFF_JOBS ?= 4
-
-ci-eco-signoff: eco-sources
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only design,bench --out $(CI_ECO_SIGNOFF_OUT) -j $(CI_ECO_SIGNOFF_JOBS)
+ci-signoff: $(TB_STAMP)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS)
 
 # Hold the placed design's constraints and taps to the limits
 early: $(PNR_DIR)/5_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def
 
 # Everything that CI runs on a landing
-ci: ci-signoff ci-eco-signoff four-state four-state-fails gates-idle gates-idle-fails place lec-place early check-floorplan \
+ci: ci-signoff four-state four-state-fails gates-idle gates-idle-fails place lec-place early check-floorplan \
     check-floorplan-fails
 
 clean:
@@ -109,10 +114,10 @@ $(addprefix ir-variant-,$(IR_VARIANTS)): ir-variant-%: $(IR_VARIANT_DIR)/grysbok
 
 ir-variants: $(addprefix ir-variant-,$(IR_VARIANTS))
 
-# Full sign-off of both configurations: Release 1.1 on its own layout, and the
-# ECO's configuration on the ECO layout. Each has its own checks, sign-off
-# folder, hand-off package and summary. Every part runs even when an earlier
-# one fails, and the summaries name each verdict under its configuration.
+# Full sign-off: the layout with its post-route ECO and hand-off views, the
+# own checks, the sign-off command, the hold cell census and the hand-off
+# package. Every part runs even when an earlier one fails, and the summary
+# names each verdict.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS = check-floorplan check-scan lec-final bump-sources-check macro-report slvt-share views-check four-state gates-idle scan-shift latency-rtl latency-routed idle-power
 OWN_CHECKS_FAILING = check-floorplan-fails check-scan-fails macro-report-fails slvt-share-fails views-check-fails four-state-fails gates-idle-fails scan-shift-fails idle-power-fails \
@@ -155,7 +160,7 @@ endef
 # The hand-off packages are gathered after the sign-off command, whose reports they hold.
 SIGNOFF_FLAGS ?=
 
-signoff: final views eco-final
+signoff: $(TB_STAMP) final views
 	@status=0; \
 	echo "== $(HANDOFF_RELEASE): $(SIGNOFF_CONFIG) on $(PNR_DIR)"; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -163,12 +168,6 @@ signoff: final views eco-final
 	if $(MAKE) --no-print-directory hold-census; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	printf '%-24s %s\n' hold-census $$verdict >> $(SIGNOFF_SUMMARY); \
 	$(call handoff_run,handoff,handoff-check,$(SIGNOFF_SUMMARY)); \
-	echo "== $(ECO_RELEASE): $(ECO_SIGNOFF_CONFIG) on $(ECO_LAYOUT_DIR)"; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),--out $(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_SUMMARY)); \
-	$(call handoff_run,eco-handoff,eco-handoff-check,$(ECO_SIGNOFF_SUMMARY)); \
 	echo "$(HANDOFF_RELEASE), $(SIGNOFF_CONFIG) on $(PNR_DIR) ($(SIGNOFF_SUMMARY)):"; \
 	sed 's/^/    /' $(SIGNOFF_SUMMARY); \
-	echo "$(ECO_RELEASE), $(ECO_SIGNOFF_CONFIG) on $(ECO_LAYOUT_DIR) ($(ECO_SIGNOFF_SUMMARY)):"; \
-	sed 's/^/    /' $(ECO_SIGNOFF_SUMMARY); \
 	exit $$status

@@ -57,14 +57,14 @@
   "bench": {
     "top": "grysbok_rtr_tb",
     "files": [
-      "tb/rtr_tb_pkg.sv",
-      "tb/rtr_link_peer.sv",
-      "tb/rtr_ref_model.sv",
-      "tb/rtr_mesh.sv",
-      "tb/rtr_host.sv",
-      "tb/rtr_ahb_master.sv",
-      "tb/rtr_tests.sv",
-      "tb/grysbok_rtr_tb.sv"
+      "build/bench/tb/rtr_tb_pkg.sv",
+      "build/bench/tb/rtr_link_peer.sv",
+      "build/bench/tb/rtr_ref_model.sv",
+      "build/bench/tb/rtr_mesh.sv",
+      "build/bench/tb/rtr_host.sv",
+      "build/bench/tb/rtr_ahb_master.sv",
+      "build/bench/tb/rtr_tests.sv",
+      "build/bench/tb/grysbok_rtr_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -86,7 +86,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/rtr_ref_model.sv",
+  "model": "build/bench/tb/rtr_ref_model.sv",
   "macros": [
     "fakeram_256x64"
   ],

@@ -200,11 +200,12 @@ module grysbok_rtr #(
     wire [3:0]  event_timeout;
     wire [3:0]  event_link_down;
     wire        event_drop;
+    wire        event_host_error;
     wire [15:0] drops;
     wire [15:0] cut_packets;
     wire [15:0] host_errors;
     wire        drained;
-    wire [3:0]  events;
+    wire [4:0]  events;
 
     assign link_up = {link_w_up, link_s_up, link_e_up, link_n_up};
 
@@ -679,7 +680,9 @@ module grysbok_rtr #(
         .cmd_clear_node     (cmd_clear_node),
         .cmd_clear_all      (cmd_clear_all),
         .cmd_clear_counters (cmd_clear_counters),
+        .cmd_clear_events   (cmd_clear_events),
         .host_errors        (host_errors),
+        .event_host_error   (event_host_error),
         .drained            (local_drained)
     );
 
@@ -690,6 +693,7 @@ module grysbok_rtr #(
     assign events[1] = event_drop;
     assign events[2] = |event_timeout;
     assign events[3] = |event_link_down;
+    assign events[4] = event_host_error;
 
     // register block
     regs u_regs (

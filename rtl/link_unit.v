@@ -189,10 +189,14 @@ module link_unit #(
     assign clear_counters = cmd_valid & cmd_clear_counters;
 
     always @(posedge clk) begin
-        if (!rst_n | clear_counters) begin
+        if (!rst_n) begin
             crc_error_count <= 16'd0;
             nack_count      <= 16'd0;
             replay_count    <= 16'd0;
+        end else if (clear_counters) begin
+            crc_error_count <= {15'd0, crc_error};
+            nack_count      <= {15'd0, nack_issue};
+            replay_count    <= {15'd0, replay_start};
         end else begin
             if (crc_error & (crc_error_count != 16'hFFFF)) begin
                 crc_error_count <= crc_error_count + 16'd1;
@@ -255,5 +259,43 @@ module link_unit #(
                          | (link_up ^ link_up_q)
                          | cfg_update
                          | cmd_valid;
+
+    // clears against events in the same cycle
+    property clear_keeps_crc_error;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        clear_counters & crc_error |=> (crc_error_count == 16'd1);
+    endproperty
+
+    property clear_keeps_nack;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        clear_counters & nack_issue |=> (nack_count == 16'd1);
+    endproperty
+
+    property clear_keeps_replay;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        clear_counters & replay_start |=> (replay_count == 16'd1);
+    endproperty
+
+    property clear_keeps_link_error;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        clear_events & (crc_error | nack_issue) |=> link_error_flag;
+    endproperty
+
+    property clear_keeps_timeout;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        clear_events & timeout_event |=> timeout_flag;
+    endproperty
+
+    property clear_keeps_link_down;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        clear_events & link_fall & cfg_valid |=> link_down_flag;
+    endproperty
+
+    assert property (clear_keeps_crc_error);
+    assert property (clear_keeps_nack);
+    assert property (clear_keeps_replay);
+    assert property (clear_keeps_link_error);
+    assert property (clear_keeps_timeout);
+    assert property (clear_keeps_link_down);
 
 endmodule

@@ -47,8 +47,10 @@ module local_port #(
     input  wire         cmd_clear_node,
     input  wire         cmd_clear_all,
     input  wire         cmd_clear_counters,
+    input  wire         cmd_clear_events,
     // status
     output reg  [15:0]  host_errors,
+    output reg          event_host_error,
     output wire         drained
 );
 
@@ -364,9 +366,18 @@ module local_port #(
         if (!rst_n) begin
             host_errors <= 16'd0;
         end else if (cmd_valid & cmd_clear_counters) begin
-            host_errors <= 16'd0;
+            host_errors <= {15'd0, host_error};
         end else if (host_error & (host_errors != 16'hFFFF)) begin
             host_errors <= host_errors + 16'd1;
+        end
+    end
+
+    // sticky discard event, a new discard wins over a clear in the same cycle
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            event_host_error <= 1'b0;
+        end else begin
+            event_host_error <= host_error | (event_host_error & ~(cmd_valid & cmd_clear_events));
         end
     end
 
@@ -407,5 +418,19 @@ module local_port #(
     assert property (stamp_inside_window);
     assert property (take_inside_window);
     assert property (skid_only_behind_main);
+
+    // clears against a discard in the same cycle
+    property clear_keeps_host_error;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        cmd_valid & cmd_clear_counters & host_error |=> (host_errors == 16'd1);
+    endproperty
+
+    property clear_keeps_host_event;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        cmd_valid & cmd_clear_events & host_error |=> event_host_error;
+    endproperty
+
+    assert property (clear_keeps_host_error);
+    assert property (clear_keeps_host_event);
 
 endmodule

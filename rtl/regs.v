@@ -42,7 +42,7 @@ module regs (
     input  wire [15:0]  drops,
     input  wire [15:0]  cut_packets,
     input  wire [15:0]  host_errors,
-    input  wire [3:0]   events
+    input  wire [4:0]   events
 );
 
     // crossing between the halves
@@ -52,7 +52,7 @@ module regs (
     wire [8:0]   hold_command;
     wire         acknowledge;
     wire [273:0] snapshot;
-    wire [3:0]   event_levels;
+    wire [4:0]   event_levels;
 
     regs_ahb u_ahb (
         .hclk           (hclk),

@@ -26,13 +26,13 @@ module regs_ahb (
     output reg  [8:0]   hold_command,
     input  wire         acknowledge,
     input  wire [273:0] snapshot,
-    input  wire [3:0]   event_levels
+    input  wire [4:0]   event_levels
 );
 
     localparam [1:0]  KIND_CONFIG   = 2'd1;
     localparam [1:0]  KIND_COMMAND  = 2'd2;
     localparam [1:0]  KIND_SNAPSHOT = 2'd3;
-    localparam [31:0] BLOCK_ID      = 32'h4752_0100;
+    localparam [31:0] BLOCK_ID      = 32'h4752_0102;
     localparam [11:0] TIMEOUT_RESET = 12'h200;
     localparam [2:0]  QUIET_CYCLES  = 3'd7;
 
@@ -52,7 +52,7 @@ module regs_ahb (
     // synchronizers
     wire       acknowledge_sync;
     wire       core_rst_n_hclk;
-    wire [3:0] events_sync;
+    wire [4:0] events_sync;
     wire       core_in_reset;
 
     rtr_sync u_acknowledge_sync (
@@ -68,7 +68,7 @@ module regs_ahb (
     );
 
     rtr_sync #(
-        .WIDTH (4)
+        .WIDTH (5)
     ) u_events_sync (
         .clk      (hclk),
         .async_in (event_levels),
@@ -148,7 +148,7 @@ module regs_ahb (
     reg [2:0]   reg_y;
     reg [4:0]   reg_number;
     reg [11:0]  reg_timeout;
-    reg [3:0]   reg_irq_enable;
+    reg [4:0]   reg_irq_enable;
     reg [273:0] status_copy;
 
     // data phase
@@ -296,10 +296,10 @@ module regs_ahb (
     // A read whose address phase meets the data phase of a write returns
     // the value being written, since both take effect at the same edge.
     wire [24:0] config_read;
-    wire [3:0]  irq_enable_read;
+    wire [4:0]  irq_enable_read;
 
     assign config_read     = dp_write_done ? config_next : config_now;
-    assign irq_enable_read = (dp_write_done & (dp_word == WORD_IRQ_ENABLE)) ? ahb_hwdata[3:0] : reg_irq_enable;
+    assign irq_enable_read = (dp_write_done & (dp_word == WORD_IRQ_ENABLE)) ? ahb_hwdata[4:0] : reg_irq_enable;
 
     // read data
     wire [5:0]  read_word;
@@ -325,10 +325,10 @@ module regs_ahb (
                 read_value[11:0] = config_read[24:13];
             end
             WORD_IRQ_ENABLE: begin
-                read_value[3:0] = irq_enable_read;
+                read_value[4:0] = irq_enable_read;
             end
             WORD_EVENTS: begin
-                read_value[3:0] = events_sync;
+                read_value[4:0] = events_sync;
             end
             WORD_STATUS: begin
                 read_value[0]     = core_in_reset;
@@ -380,7 +380,7 @@ module regs_ahb (
             reg_y            <= 3'd0;
             reg_number       <= 5'd0;
             reg_timeout      <= TIMEOUT_RESET;
-            reg_irq_enable   <= 4'd0;
+            reg_irq_enable   <= 5'd0;
         end else if (copy_apply) begin
             reg_config_valid <= status_copy[0];
             reg_inject_stop  <= status_copy[1];
@@ -396,7 +396,7 @@ module regs_ahb (
             reg_number       <= config_next[12:8];
             reg_timeout      <= config_next[24:13];
             if (dp_word == WORD_IRQ_ENABLE) begin
-                reg_irq_enable <= ahb_hwdata[3:0];
+                reg_irq_enable <= ahb_hwdata[4:0];
             end
         end
     end

@@ -10,7 +10,7 @@ module regs_core (
     input  wire [8:0]   hold_command,
     output reg          acknowledge,
     output reg  [273:0] snapshot,
-    output reg  [3:0]   event_levels,
+    output reg  [4:0]   event_levels,
     // configuration and commands
     output reg          cfg_valid,
     output reg          cfg_inject_stop,
@@ -35,7 +35,7 @@ module regs_core (
     input  wire [15:0]  drops,
     input  wire [15:0]  cut_packets,
     input  wire [15:0]  host_errors,
-    input  wire [3:0]   events
+    input  wire [4:0]   events
 );
 
     localparam [1:0]  KIND_CONFIG     = 2'd1;
@@ -170,7 +170,7 @@ module regs_core (
     // event levels for the hclk synchronizer
     always @(posedge core_clk) begin
         if (!core_rst_n_sync) begin
-            event_levels <= 4'd0;
+            event_levels <= 5'd0;
         end else begin
             event_levels <= events;
         end

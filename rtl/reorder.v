@@ -613,4 +613,24 @@ module reorder #(
         end
     end
 
+    // clears against events in the same cycle
+    property clear_keeps_drop;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        clear_counters & drop_taken |=> (drops == 16'd1);
+    endproperty
+
+    property clear_keeps_cut_packet;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        clear_counters & marker_taken |=> (cut_packets == 16'd1);
+    endproperty
+
+    property clear_keeps_drop_event;
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        clear_events & drop_taken |=> event_drop;
+    endproperty
+
+    assert property (clear_keeps_drop);
+    assert property (clear_keeps_cut_packet);
+    assert property (clear_keeps_drop_event);
+
 endmodule

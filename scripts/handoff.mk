@@ -7,7 +7,7 @@ CHECKS_DIR ?= build/checks
 SIGNOFF_OUT ?= build/signoff/grysbok_rtr
 HANDOFF_DIR ?= build/handoff
 HANDOFF_BROKEN = $(HANDOFF_DIR)_broken
-HANDOFF_RELEASE ?= Release 1.1
+HANDOFF_RELEASE ?= Release 1.3
 HANDOFF_TARGET_PREFIX ?=
 HANDOFF = python3 scripts/handoff.py
 
