@@ -1,6 +1,8 @@
 # Project checks in Poppy and laypnr
 
 POPPY ?= poppy
+TB_DIR ?= build/bench/tb
+TB_STAMP ?= build/bench/tb.sha256
 CHECKS_DIR ?= build/checks
 CHECKS_THREADS ?= 2
 
@@ -11,10 +13,10 @@ FOUR_STATE_MODELS = $(sort $(wildcard tb/models/*.v))
 FOUR_STATE_RUN = $(POPPY) sim -f $(CHECKS_DIR)/four_state.f --top four_state_tb --timescale 1ns/1ps \
     --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --cache $(CHECKS_DIR)/poppy --seed 1
 
-$(CHECKS_DIR)/four_state.f: design.json $(RTL_FILES) $(RTL_HEADERS) $(FOUR_STATE_MODELS) tb/four_state_tb.sv
+$(CHECKS_DIR)/four_state.f: design.json $(RTL_FILES) $(RTL_HEADERS) $(FOUR_STATE_MODELS) $(TB_STAMP)
 	@test -n "$(DESIGN_FILES)" || { echo "four-state: design.json lists no sources"; exit 1; }
 	mkdir -p $(@D)
-	printf '%s\n' +incdir+rtl $(FOUR_STATE_MODELS) $(RTL_FILES) tb/four_state_tb.sv > $@
+	printf '%s\n' +incdir+rtl $(FOUR_STATE_MODELS) $(RTL_FILES) $(TB_DIR)/four_state_tb.sv > $@
 
 four-state: $(CHECKS_DIR)/four_state.f
 	@echo "four-state: $(words $(RTL_FILES)) sources from design.json, models $(FOUR_STATE_MODELS)"

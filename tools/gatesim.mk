@@ -21,7 +21,9 @@ POPPY ?= poppy
 GATE_SIM = timeout $(GATESIM_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps -nospecify --threads 2 --build-threads 2 \
     --seed $(GATESIM_SEED)
 GATE_MODELS = $(GATESIM_DIR)/cells.v tb/models/fakeram_256x64.v
-BENCH_TB_FILES = $(shell cat tb/grysbok_rtr_tb.f)
+TB_DIR ?= build/bench/tb
+TB_STAMP ?= build/bench/tb.sha256
+BENCH_TB_FILES = $(patsubst tb/%,$(TB_DIR)/%,$(shell cat tb/grysbok_rtr_tb.f))
 
 .PHONY: scan-shift scan-shift-fails latency-routed latency-rtl idle-power idle-power-fails
 
@@ -47,11 +49,11 @@ SCAN_DIR = $(GATESIM_DIR)/scan
 # Write the file list of a netlist into its run folder: $(1) netlist, $(2) folder
 define scan_files
 	mkdir -p $(2)
-	printf '%s\n' $(GATE_MODELS) $(1) tb/scan_shift_tb.sv > $(2)/files.f
+	printf '%s\n' $(GATE_MODELS) $(1) $(TB_DIR)/scan_shift_tb.sv > $(2)/files.f
 endef
 SCAN_SIM = $(GATE_SIM) -f $(1)/files.f -f $(SCAN_DIR)/chains.f --top scan_shift_tb +period_ns=$(CORE_PERIOD_NS)
 
-scan-shift: $(GATESIM_DIR)/cells.v
+scan-shift: $(GATESIM_DIR)/cells.v $(TB_STAMP)
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_flush.py $(SCAN_CHAINS) --plusargs $(SCAN_DIR)/chains.f
 	$(call scan_files,$(GATESIM_NETLIST),$(SCAN_DIR)/routed)
@@ -59,7 +61,7 @@ scan-shift: $(GATESIM_DIR)/cells.v
 	test "$$(grep -E '^SCAN (PASS|FAIL)$$' $(SCAN_DIR)/routed/shift.log | tail -n 1)" = "SCAN PASS"
 
 # Show the bench failing on a copy of the netlist with one chain cut in the middle
-scan-shift-fails: $(GATESIM_DIR)/cells.v
+scan-shift-fails: $(GATESIM_DIR)/cells.v $(TB_STAMP)
 	mkdir -p $(SCAN_DIR)/broken
 	python3 scripts/scan_flush.py $(SCAN_CHAINS) --plusargs $(SCAN_DIR)/chains.f \
 	    --break-chain $(BROKEN_CHAIN) --netlist $(GATESIM_NETLIST) --out $(SCAN_DIR)/broken/9_final.v
@@ -84,13 +86,13 @@ define latency_run
 	    test "$$(tail -n 1 $(GATESIM_DIR)/latency_$(1).txt)" = "BENCH PASS"
 endef
 
-latency-routed: $(GATESIM_DIR)/cells.v
+latency-routed: $(GATESIM_DIR)/cells.v $(TB_STAMP)
 	mkdir -p $(LATENCY_DIR)
 	printf '%s\n' $(GATE_MODELS) $(GATESIM_NETLIST) $(BENCH_TB_FILES) > $(LATENCY_DIR)/routed.f
 	$(call latency_run,routed,)
 
 # The RTL ties scan_out low, which the bench checks with +scan_out_low
-latency-rtl:
+latency-rtl: $(TB_STAMP)
 	mkdir -p $(LATENCY_DIR)
 	printf '%s\n' +incdir+rtl tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v $(RTL_FILES) $(BENCH_TB_FILES) \
 	    > $(LATENCY_DIR)/rtl.f
@@ -106,15 +108,15 @@ POWER_WINDOWS = $(POWER_TESTS:%=$(POWER_DIR)/%.window)
 POWER_ACTIVITIES = $(POWER_TESTS:%=$(POWER_DIR)/%.saif)
 POWER_REPORTS = $(POWER_TESTS:%=$(POWER_DIR)/%.json)
 
-$(POWER_DIR)/sums/bench.sum: $(GATESIM_DIR)/cells.v tb/models/fakeram_256x64.v tb/grysbok_rtr_tb.f $(BENCH_TB_FILES) \
-    tb/gate_power_tb.sv scripts/power_ratio.py scripts/saif_pins.py FORCE
+$(POWER_DIR)/sums/bench.sum: $(GATESIM_DIR)/cells.v tb/models/fakeram_256x64.v $(TB_STAMP) $(BENCH_TB_FILES) \
+    $(TB_DIR)/gate_power_tb.sv scripts/power_ratio.py scripts/saif_pins.py FORCE
 	$(call gatesim_sum,$(GATESIM_NETLIST))
 
 $(POWER_DIR)/sums/power.sum: scripts/idle_power.tcl $(POWER_SDC) FORCE
 	$(call gatesim_sum,$(GATESIM_NETLIST) $(POWER_SPEF) $(PLATFORM_STAMP))
 
 $(POWER_WINDOWS): $(POWER_DIR)/%.window: $(POWER_DIR)/sums/bench.sum
-	printf '%s\n' $(GATE_MODELS) $(GATESIM_NETLIST) $(BENCH_TB_FILES) tb/gate_power_tb.sv > $(POWER_DIR)/$*.f
+	printf '%s\n' $(GATE_MODELS) $(GATESIM_NETLIST) $(BENCH_TB_FILES) $(TB_DIR)/gate_power_tb.sv > $(POWER_DIR)/$*.f
 	$(GATE_SIM) -f $(POWER_DIR)/$*.f --top grysbok_rtr_tb +test=$* +period_ns=$(CORE_PERIOD_NS) \
 	    > $(POWER_DIR)/$*.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*.log; exit 1; }
 	python3 scripts/power_ratio.py window $(POWER_DIR)/$*.log $* > $@

@@ -1,8 +1,8 @@
 # Simulation of the testbench with Verilator and Poppy
 #
-#   make -f tools/sim.mk bench TEST=smoke
-#   make -f tools/sim.mk bench-all
-#   make -f tools/sim.mk poppy TEST=regs
+#   make bench TEST=smoke
+#   make bench-all
+#   make poppy TEST=regs
 
 SIM_BUILD ?= build/sim
 TEST ?= smoke
@@ -13,7 +13,9 @@ POPPY ?= poppy
 SEED ?= 1
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-TB_FILES := $(shell cat tb/grysbok_rtr_tb.f)
+TB_DIR ?= build/bench/tb
+TB_STAMP ?= build/bench/tb.sha256
+TB_FILES := $(patsubst tb/%,$(TB_DIR)/%,$(shell cat tb/grysbok_rtr_tb.f))
 MODEL_FILES := tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
 BENCH_EXE := $(SIM_BUILD)/verilator/Vgrysbok_rtr_tb
 
@@ -21,11 +23,11 @@ BENCH_EXE := $(SIM_BUILD)/verilator/Vgrysbok_rtr_tb
 
 bench-build: $(BENCH_EXE)
 
-$(BENCH_EXE): $(RTL_FILES) $(MODEL_FILES) $(TB_FILES) tb/grysbok_rtr_tb.f
+$(BENCH_EXE): $(RTL_FILES) $(MODEL_FILES) $(TB_STAMP)
 	mkdir -p $(SIM_BUILD)/verilator
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-assign unique --x-initial unique -Irtl --top-module grysbok_rtr_tb \
-	  -Mdir $(SIM_BUILD)/verilator $(MODEL_FILES) $(RTL_FILES) -f tb/grysbok_rtr_tb.f
+	  -Mdir $(SIM_BUILD)/verilator $(MODEL_FILES) $(RTL_FILES) $(TB_FILES)
 
 # one run; passes when the bench's last line, ahead of the simulator's own
 # report lines, is BENCH PASS
@@ -39,12 +41,12 @@ bench: $(BENCH_EXE)
 
 bench-all: $(BENCH_EXE)
 	@failed=""; for t in $(TESTS); do \
-	  $(MAKE) -f tools/sim.mk --no-print-directory bench TEST=$$t > /dev/null 2>&1 || failed="$$failed $$t"; \
+	  $(MAKE) --no-print-directory bench TEST=$$t > /dev/null 2>&1 || failed="$$failed $$t"; \
 	  printf '%-14s %s\n' $$t "`grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/$$t.log | tail -n 1`"; \
 	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 # four-state run from an unknown start
-$(SIM_BUILD)/poppy.f: $(RTL_FILES) $(MODEL_FILES) tb/grysbok_rtr_tb.f
+$(SIM_BUILD)/poppy.f: $(RTL_FILES) $(MODEL_FILES) $(TB_STAMP)
 	mkdir -p $(SIM_BUILD)
 	printf '%s\n' +incdir+rtl $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) > $@
 
@@ -57,7 +59,7 @@ poppy: $(SIM_BUILD)/poppy.f
 
 poppy-all: $(SIM_BUILD)/poppy.f
 	@failed=""; for t in $(TESTS); do \
-	  $(MAKE) -f tools/sim.mk --no-print-directory poppy TEST=$$t > /dev/null 2>&1 || failed="$$failed $$t"; \
+	  $(MAKE) --no-print-directory poppy TEST=$$t > /dev/null 2>&1 || failed="$$failed $$t"; \
 	  printf '%-14s %s\n' $$t "`grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/poppy_$$t.log | tail -n 1`"; \
 	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
@@ -67,11 +69,11 @@ GATES_EXE := $(SIM_BUILD)/gates/Vgate_idle_tb
 
 .PHONY: gates-idle gates-idle-fails
 
-$(GATES_EXE): $(RTL_FILES) $(MODEL_FILES) $(TB_FILES) tb/grysbok_rtr_tb.f tb/gate_idle_tb.sv
+$(GATES_EXE): $(RTL_FILES) $(MODEL_FILES) $(TB_STAMP)
 	mkdir -p $(SIM_BUILD)/gates
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-assign unique --x-initial unique -Irtl --top-module gate_idle_tb \
-	  -Mdir $(SIM_BUILD)/gates $(MODEL_FILES) $(RTL_FILES) -f tb/grysbok_rtr_tb.f tb/gate_idle_tb.sv
+	  -Mdir $(SIM_BUILD)/gates $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) $(TB_DIR)/gate_idle_tb.sv
 
 gates-idle: $(GATES_EXE)
 	$(GATES_EXE) +verilator+rand+reset+2 +verilator+seed+$(SEED) +test=idle +scan_out_low \
