@@ -233,8 +233,10 @@ Fabric reset alone and Link restart.
 A core reset of one node needs no software on that node, because the register
 block keeps the configuration and sends it to the core when the core leaves
 reset. The other nodes, however, must clear their entries for the reset node
-before they send to it again. Until then their packets to it are dropped and
-counted in ``DROPS``. If no packet of the reset node is in flight, write
+before they send to it again. The reset node starts its reorder contexts again
+at sequence 0, so it takes a packet whose sequence falls in that new window as
+new, even one stamped before the reset, and drops the others and counts them in
+``DROPS``. If no packet from or to the reset node is in flight, write
 ``COMMAND`` with ``CLEAR_NODE`` and the node's number in every other node.
 Otherwise run the full recovery:
 

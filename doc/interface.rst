@@ -121,10 +121,11 @@ its control field. Body and tail flits carry payload in bits [111:0].
      - payload
      - Host data
 
-A tail flit with index 0 is a cut marker. It is never sent by a host. A link
-receiver writes it to close a packet that a link restart cut short (see
-`Link restart`_), and the host that receives it must discard the packet that it
-closes.
+A tail flit with index 0 is a cut marker. It carries the packet's sequence and
+zero in bits [111:0], whether a link receiver or the local port writes it. It is
+never sent by a host. A link receiver writes it to close a packet that a link
+restart cut short (see `Link restart`_), and the host that receives it must
+discard the packet that it closes.
 
 Link ports
 ----------
@@ -222,17 +223,21 @@ new flit while 256 are unacknowledged.
 An acknowledgement with ack_seq A releases every held flit up to and including
 A. A negative acknowledgement with ack_seq N releases every flit before N, and
 the transmitter then sends again every held flit from N onwards, in order, with
-the same sequence numbers and a fresh CRC, before any new flit. An
-acknowledgement or negative acknowledgement whose sequence lies outside the held
-range (and, for a negative one, is not the next new sequence) is ignored.
+the same sequence numbers and a fresh CRC, before any new flit. A replayed flit
+is still sent when the acknowledgement that releases it arrives in one of the two
+cycles before the flit leaves. An acknowledgement or negative acknowledgement
+whose sequence lies outside the held range (and, for a negative one, is not the
+next new sequence) is ignored.
 
 If flits are held and no acknowledgement that releases a flit has arrived for
 ``TIMEOUT`` cycles, the transmitter sends every held flit again from the oldest,
 counts a replay and raises the ``TIMEOUT`` event. The timer stands still during a
-replay and while the link is paused. A negative acknowledgement that makes the
-transmitter send something again also counts a replay. New flits wait in the
-cycle in which a negative acknowledgement is being checked, so none goes out
-between the negative acknowledgement and the replay.
+replay and while the link is paused. It starts again from zero after every
+replay, after every acknowledgement that releases a flit and after every
+negative acknowledgement that the transmitter acts on. A negative
+acknowledgement that makes the transmitter send something again also counts a
+replay. New flits wait in the cycle in which a negative acknowledgement is being
+checked, so none goes out between the negative acknowledgement and the replay.
 
 A link output sends one packet from head to tail before it starts the next. The
 transmitter needs no ready signal from the PCS, because the PCS takes a word in
@@ -274,7 +279,8 @@ An owed acknowledgement is sent in the next outgoing word, flit or not, with
 ack_valid set and ack_seq equal to the last accepted sequence. ack_valid is set
 only when the acknowledgement has changed since the last one sent, so an idle
 link sends only idle words. A pending negative acknowledgement is sent before an
-owed acknowledgement.
+owed acknowledgement. The owed acknowledgement is still sent after it, although
+it repeats the sequence below the negative one.
 
 Virtual channels
 ~~~~~~~~~~~~~~~~
@@ -430,6 +436,8 @@ let d = (q - E) modulo 4096:
 - otherwise, or if the slot is already taken, the packet is dropped and counted
   in ``DROPS``, and the ``DROP`` event is raised. This follows only a fault or a
   node reset.
+
+The release acknowledgement in the head of a dropped packet is still acted on.
 
 When the tail of packet E leaves at ``loc_out``, E advances by one and the
 destination owes S a release acknowledgement for sequence E-1. A stored packet
@@ -612,11 +620,15 @@ until it has. The core acknowledges a write only after it has applied it,
 command included. Reads of ``CTRL``, ``NODE``, ``TIMEOUT`` and ``IRQ_ENABLE``
 return the register block's copy at once.
 
+Change ``NODE`` only while ``CONFIG_VALID`` is clear, and clear ``CONFIG_VALID``
+only while ``INJECT_STOP`` is set and ``DRAINED`` reads 1. Any other change of
+``NODE`` or clear of ``CONFIG_VALID`` has no specified outcome.
+
 ``CLEAR_NODE`` resets the stamping entry and the reorder context for node
 ``NODE``: the next sequence to stamp and the next to release become 0, stored
 packets from that node are discarded, and no acknowledgement is owed to it.
 ``CLEAR_ALL`` does the same for all 32 nodes. ``CLEAR_NODE`` serves the recovery
-after a neighbour's reset when no packet of the reset node is in flight.
+after a neighbour's reset when no packet from or to the reset node is in flight.
 Otherwise use the full recovery:
 
 1. Set ``INJECT_STOP`` in every node. Each local port stops taking host heads at
@@ -660,7 +672,9 @@ requests. After it, the links restart with their neighbours (see `Link
 restart`_), the stamping entries and reorder contexts start at 0, and host
 traffic is taken. ``loc_in_ready`` rises without waiting for a flit to be
 offered, within 64 ``core_clk`` cycles of the end of the write that sets
-``CONFIG_VALID``.
+``CONFIG_VALID``. After a core reset alone, with ``CONFIG_VALID`` set in the
+register block, it rises within 64 ``core_clk`` cycles of the rise of
+``core_rst_n``, with both clocks at their rated frequencies.
 
 A core reset clears every event, ``HOST_ERROR`` included. If the reset cuts a
 host packet and the host goes on to offer the rest of it, the local port takes
@@ -671,8 +685,12 @@ shortly after such a reset.
 
 Neighbours of a node whose core was reset must have their entries for it
 cleared, by ``CLEAR_NODE`` or by the full recovery, before they send to it
-again. Until then their packets to it fall outside its window and are dropped and
-counted.
+again. The reset node starts every reorder context again at E = 0 and judges
+every packet that reaches it against that new window. A packet whose sequence
+lies in the window (0 to 3 at first) is taken as new, even if its source stamped
+it before the reset or before the clear. Any other packet is dropped and counted
+in ``DROPS``. An old packet can therefore reach the host in place of the new
+packet with the same sequence, which is then dropped.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -712,6 +730,12 @@ Order of simultaneous requests
      - The acknowledgement rides in the head
    * - A negative acknowledgement and an acknowledgement on one link
      - The negative acknowledgement is sent first
+   * - An acknowledgement that releases a flit, against the end of the replay
+       timer in the same cycle
+     - The acknowledgement wins and no replay starts. A replay that started
+       earlier sends only the flits still held, which may be none, apart from a
+       flit already on its way out (see `Transmitter`_). It still counts in
+       ``REPLAYS`` and raises ``TIMEOUT``.
    * - Acknowledgement fields and a flit in one incoming word
      - Both are handled in the same cycle
    * - An AHB write while a snapshot is in progress
