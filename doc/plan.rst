@@ -613,9 +613,16 @@ Credit loops
      - one flit per cycle, one entry for a flit that waits for the output
 
 At ``BUF_DEPTH`` = 2 the buffer carries two flits in three cycles for each
-channel, but a link stream then falls to about 0.27 flits per cycle (run S01),
-because every overrun is answered with a negative acknowledgement and costs a
-go-back-N round trip. The link has no other back-pressure.
+channel, but a link stream of longer packets then falls well under one flit per
+cycle, because every overrun is answered with a negative acknowledgement and
+costs a go-back-N round trip. The link has no other back-pressure. With a round
+trip of R cycles, from the negative acknowledgement leaving on the link output
+to the replayed flit reaching the link input, a stream of L-flit packets
+carries L / (R + L + 3) flits per cycle for L of 3 or more (run B01). Four-flit
+packets carry 0.50 when the neighbour replays at once (R = 1) and about 0.27 at
+R = 8, and three-flit packets carry 0.43 and about 0.27 at R = 1 and R = 5.
+Packets of one or two flits, and every stream at ``BUF_DEPTH`` = 3, carry one
+flit per cycle.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~

@@ -33,6 +33,16 @@ every later run with it.
      - not run
      - 6,841 / 7,324 / 7,873
      - ``s01_buffer_depth.rst``
+   * - B01
+     - RTL of commit 08ab469, ``BUF_DEPTH`` 2 and 3
+     - simulation only: link stream rate against the round trip
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``b01_depth2_round_trip.rst``
    * - P01
      - ``BUF_DEPTH`` 3, 42,990 cells
      - global and detailed placement, both replay arrangements
