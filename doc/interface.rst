@@ -407,10 +407,17 @@ keeps ``loc_in_ready`` running:
   flits that follow up to the host's tail are discarded.
 
 A head that arrives while the host's previous packet has no tail closes that
-packet with a cut marker, and counts an error, before it is stamped. A packet
-whose fourth flit is not a tail counts one error when that flit is taken,
-whatever follows it. A head that follows needs no marker, because the fourth
-flit already closed the packet.
+packet with a cut marker, and counts an error, before it is stamped. The marker
+is written once, as soon as the head is offered, also while the head waits at
+the port for its window. A packet whose fourth flit is not a tail counts one
+error when that flit is taken, whatever follows it. A head that follows needs no
+marker, because the fourth flit already closed the packet.
+
+Every discard is counted in ``HOST_ERRORS`` and raises ``HOST_ERROR`` in the
+cycle after the flit that decides it is taken at ``loc_in``, however long the
+flit then waits in the port. A cut is counted in the cycle after its head is
+first offered. A head that closes a packet and is itself discarded counts two in
+that cycle.
 
 Ejection
 ~~~~~~~~
@@ -636,8 +643,11 @@ Otherwise use the full recovery:
    the stop holds, ``loc_in_ready`` stays low at every packet boundary, so a flit
    with no open packet waits too.
 2. Wait until ``DRAINED`` reads 1 in every node. A node is drained when it holds
-   no flit in any buffer, queue or store, no link holds an unacknowledged flit,
-   and no release acknowledgement is owed.
+   no flit in any buffer, queue or output register, no link holds an
+   unacknowledged flit, no release acknowledgement is owed, and its reorder
+   store holds no packet that it can release. A stored packet that waits for an
+   earlier packet of its source, which a reset may have lost, does not keep
+   ``DRAINED`` low, and step 3 discards it.
 3. Write ``CLEAR_ALL`` in every node, then clear ``INJECT_STOP``.
 
 Status reads
@@ -745,7 +755,8 @@ Order of simultaneous requests
        in order
    * - ``CLEAR_COUNTERS`` against an event that a counter counts, in the same
        cycle
-     - The counter is cleared and counts that event, so it reads 1. In Release 1.1
+     - The counter is cleared and counts that event, so it reads 1 (2 for a
+       head that closes a host packet and is itself discarded). In Release 1.1
        ``DROPS`` and ``CUT_PACKETS`` read 1, and ``CRC_ERRORS``, ``NACKS``,
        ``REPLAYS`` and ``HOST_ERRORS`` read 0.
    * - ``CLEAR_EVENTS`` against a new event in the same cycle

@@ -172,6 +172,80 @@ module local_port #(
     assign any_window_full = (|window_full) | (take & offer_head & window_last[offer_dest]);
     assign window_ready    = offer_waits ? ~(offer_head & window_full[offer_dest]) : ~any_window_full;
 
+    // Register what loc_in shows in each cycle and follow the host's packet
+    // from that copy, so that a discard is counted one cycle after its flit
+    // is taken, however long the flit then waits in the port.
+    wire offer_own;
+
+    assign offer_own = (offer_dest == cfg_node)
+                     | ((loc_in_flit[FLIT_DEST_X_HI:FLIT_DEST_X_LO] == cfg_x) & (loc_in_flit[FLIT_DEST_Y_HI:FLIT_DEST_Y_LO] == cfg_y));
+
+    reg       seen_valid;
+    reg       seen_taken;
+    reg [1:0] seen_type;
+    reg       seen_own;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            seen_valid <= 1'b0;
+            seen_taken <= 1'b0;
+        end else begin
+            seen_valid <= loc_in_valid;
+            seen_taken <= take;
+        end
+        if (loc_in_valid) begin
+            seen_type <= loc_in_flit[FLIT_TYPE_HI:FLIT_TYPE_LO];
+            seen_own  <= offer_own;
+        end
+    end
+
+    // the host's packet as the host has sent it
+    reg       host_sending;
+    reg [1:0] host_index;
+    reg       host_dropping;
+
+    wire       seen_head;
+    wire       seen_tail;
+    wire       head_waiting;
+    wire       host_last;
+    wire       host_cut;
+    wire       host_discard;
+    wire [1:0] host_error_count;
+    wire       host_error;
+
+    assign seen_head    = ~seen_type[1];
+    assign seen_tail    = ~seen_type[0];
+    assign head_waiting = seen_valid & ~seen_taken & seen_head;
+    assign host_last    = (host_index == 2'd3);
+
+    // A head closes a packet that is still being sent as soon as it is
+    // offered, even if it then waits for its window.
+    assign host_cut     = seen_valid & seen_head & host_sending;
+    assign host_discard = seen_taken & (seen_head ? seen_own : (host_sending ? (host_last & ~seen_tail) : ~host_dropping));
+
+    assign host_error_count = {1'b0, host_cut} + {1'b0, host_discard};
+    assign host_error       = host_cut | host_discard;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            host_sending  <= 1'b0;
+            host_index    <= 2'd0;
+            host_dropping <= 1'b0;
+        end else if (seen_taken & seen_head) begin
+            host_sending  <= ~seen_own & ~seen_tail;
+            host_index    <= 2'd1;
+            host_dropping <= seen_own & ~seen_tail;
+        end else if (seen_taken & host_sending) begin
+            host_sending  <= ~seen_tail & ~host_last;
+            host_index    <= host_index + 2'd1;
+            host_dropping <= ~seen_tail & host_last;
+        end else if (seen_taken) begin
+            host_dropping <= ~seen_tail;
+        end else if (host_cut) begin
+            host_sending  <= 1'b0;
+        end
+    end
+
     // channel room
     wire [2:0] count0;
     wire [2:0] count1;
@@ -193,7 +267,6 @@ module local_port #(
     reg        packet_vc;
     reg [1:0]  packet_index;
     reg [11:0] packet_seq;
-    reg        drop_rest;
 
     assign packet_room = packet_vc ? room1 : room0;
 
@@ -202,23 +275,25 @@ module local_port #(
     wire send_cut;
     wire head_go;
     wire head_send;
-    wire head_drop;
     wire body_send;
     wire body_drop;
     wire last_index;
-    wire host_error;
+    wire cut_select;
 
+    // Write the cut marker for a waiting head straight from the offer once
+    // the input register is empty. A head held back by its window would
+    // otherwise keep the open packet's output, which can be the path of
+    // the release that the window waits for.
+    assign cut_select = main_valid ? main_head : head_waiting;
     assign send_ack   = ~packet_open & ack_request_valid & head_room;
-    assign send_cut   = main_valid & main_head & packet_open & packet_room;
+    assign send_cut   = packet_open & packet_room & cut_select;
     assign head_go    = main_valid & main_head & ~packet_open & ~ack_request_valid & ~cmd_valid
                       & (own_node | (window_open & head_room));
     assign head_send  = head_go & ~own_node;
-    assign head_drop  = head_go & own_node;
     assign body_send  = main_valid & ~main_head & packet_open & packet_room;
     assign body_drop  = main_valid & ~main_head & ~packet_open;
     assign last_index = (packet_index == 2'd3);
     assign consume    = head_go | body_send | body_drop;
-    assign host_error = head_drop | send_cut | (body_send & last_index & ~main_tail) | (body_drop & ~drop_rest);
 
     // input buffer write
     wire [1:0] body_type;
@@ -229,7 +304,7 @@ module local_port #(
 
     always @(*) begin
         if (packet_open) begin
-            if (main_head) begin
+            if (cut_select) begin
                 write_flit = {TYPE_TAIL, 2'd0, packet_seq, 112'd0};
             end else begin
                 write_flit = {body_type, packet_index, packet_seq, main_flit[111:0]};
@@ -258,7 +333,6 @@ module local_port #(
             packet_open  <= 1'b0;
             packet_vc    <= 1'b0;
             packet_index <= 2'd0;
-            drop_rest    <= 1'b0;
         end else begin
             if (head_send) begin
                 packet_open  <= ~main_tail;
@@ -273,15 +347,6 @@ module local_port #(
                 if (main_tail | last_index) begin
                     packet_open <= 1'b0;
                 end
-                if (~main_tail & last_index) begin
-                    drop_rest <= 1'b1;
-                end
-            end
-            if (head_go) begin
-                drop_rest <= own_node & ~main_tail;
-            end
-            if (body_drop) begin
-                drop_rest <= ~main_tail;
             end
         end
     end
@@ -361,14 +426,19 @@ module local_port #(
         end
     end
 
-    // count discarded packets
+    // Count discarded packets. A head that closes an open packet and is
+    // itself discarded counts two in one cycle.
+    wire [16:0] host_errors_sum;
+
+    assign host_errors_sum = {1'b0, host_errors} + {15'd0, host_error_count};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             host_errors <= 16'd0;
         end else if (cmd_valid & cmd_clear_counters) begin
-            host_errors <= {15'd0, host_error};
-        end else if (host_error & (host_errors != 16'hFFFF)) begin
-            host_errors <= host_errors + 16'd1;
+            host_errors <= {14'd0, host_error_count};
+        end else if (host_error) begin
+            host_errors <= host_errors_sum[16] ? 16'hFFFF : host_errors_sum[15:0];
         end
     end
 
@@ -388,7 +458,7 @@ module local_port #(
         reset_recent <= ~rst_n;
     end
 
-    assign clock_request = ~rst_n | reset_recent | loc_in_valid | main_valid | skid_valid
+    assign clock_request = ~rst_n | reset_recent | loc_in_valid | seen_valid | main_valid | skid_valid
                          | release_ack_valid | release_pending | ack_request_valid | cmd_valid | cfg_update;
 
     assign drained = ~main_valid & ~skid_valid & ~packet_open;
@@ -422,7 +492,7 @@ module local_port #(
     // clears against a discard in the same cycle
     property clear_keeps_host_error;
         @(posedge clk) disable iff (rst_n !== 1'b1)
-        cmd_valid & cmd_clear_counters & host_error |=> (host_errors == 16'd1);
+        cmd_valid & cmd_clear_counters & host_error |=> (host_errors == {14'd0, $past(host_error_count)});
     endproperty
 
     property clear_keeps_host_event;

@@ -139,7 +139,6 @@ module reorder #(
     wire [3:0]  queued_held;
     wire [31:0] eligible;
     wire        eligible_pending;
-    wire        any_held;
     wire        choose;
     wire [31:0] grant;
     wire [4:0]  grant_index;
@@ -182,8 +181,7 @@ module reorder #(
         .clear_all       (cmd_clear_all),
         .clear_node      (cmd_node),
         .eligible        (eligible),
-        .any_eligible    (eligible_pending),
-        .any_held        (any_held)
+        .any_eligible    (eligible_pending)
     );
 
     // Check the window for the crossbar flit and for the queued head apart,
@@ -594,8 +592,12 @@ module reorder #(
                          | credit_return | release_ack_valid | record_valid | drop_taken | tail_taken | marker_taken
                          | owed_any | owed_taken | ack_request_taken | cmd_valid | cfg_update;
 
-    assign drained = ~in_valid & queue_empty & write_empty & ~any_held & ~reserve_valid & ~release_busy
-                   & ~loc_out_valid & ~tail_taken & ~owed_any;
+    // A stored packet keeps the block busy only once it can be released.
+    // One that waits for a lost predecessor would otherwise hold drained
+    // low until the clear that drained is there to allow. The advance and
+    // the eligible summary cover a releasable packet until it is picked.
+    assign drained = ~in_valid & queue_empty & write_empty & ~reserve_valid & ~advance_valid & ~eligible_pending
+                   & ~release_busy & ~loc_out_valid & ~tail_taken & ~owed_any;
 
     // check the invariants
     always @(posedge clk) begin

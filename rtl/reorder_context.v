@@ -30,8 +30,7 @@ module reorder_context (
     input  wire         clear_all,
     input  wire [4:0]   clear_node,
     output wire [31:0]  eligible,
-    output reg          any_eligible,
-    output wire         any_held
+    output reg          any_eligible
 );
 
     // the slot of the sequence that the advance leaves behind
@@ -143,7 +142,6 @@ module reorder_context (
     assign arrive_held = held_all[4*arrive_node +: 4];
     assign queued_expected = expected_all[12*queued_node +: 12];
     assign queued_held = held_all[4*queued_node +: 4];
-    assign any_held = |held_all;
 
     // Keep the reduction in a register. It leaves out the pick, so it
     // stays set for one cycle after the last eligible context is picked.
