@@ -197,3 +197,79 @@ proc report_clock_tree {file} {
   puts $stream $text
   close $stream
 }
+
+# Delay from the scan_en port to the scan enables of the flops and the test
+# enables of the clock gates, the longest against setup at the slow corner and
+# the shortest against hold at the fast one, both in the shift mode
+proc report_scan_enable {file} {
+  global scan_enable_port
+  set stream [open $file w]
+  puts "scan enable report: $file"
+  set port [get_ports $scan_enable_port]
+
+  # Sort the pins into flops and clock gates
+  set kinds [dict create flop {} gate {}]
+  foreach pin [get_pins */SE] {
+    set kind [expr {[get_property [get_cells -of_objects $pin] is_clock_gate] ? "gate" : "flop"}]
+    dict lappend kinds $kind $pin
+  }
+
+  # Count the buffers and inverters of the tree and its levels
+  set cells 0
+  set levels 0
+  set frontier [list [list [[[ord::get_db_block] findBTerm $scan_enable_port] getNet] 0]]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier item]
+    lassign $item net level
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      incr cells
+      set levels [expr {max($levels, $level + 1)}]
+      set out [output_iterm $inst]
+      if {$out ne {} && [$out getNet] ne {}} {
+        lappend frontier [list [$out getNet] [expr {$level + 1}]]
+      }
+    }
+  }
+  puts $stream [format "scan_enable tree cells %d levels %d flop_pins %d gate_pins %d" $cells $levels \
+    [llength [dict get $kinds flop]] [llength [dict get $kinds gate]]]
+
+  # Delay of each pin's worst rising and falling path, taken from the port
+  foreach {scene side check} {shift_slow max setup shift_fast min hold} {
+    dict for {kind pins} $kinds {
+      set ends [find_timing_paths -from $port -to $pins -path_delay $side -scenes $scene \
+        -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 2]
+      set timed [dict create]
+      set pick {}
+      set worst {}
+      foreach end $ends {
+        set points [get_property $end points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set slack [get_property $end slack]
+        dict set timed [get_full_name [get_property $end endpoint]] 1
+        if {$pick eq {} || ($side eq "max" ? $delay > [lindex $pick 0] : $delay < [lindex $pick 0])} {
+          set pick [list $delay $slack [get_full_name [get_property $end endpoint]]]
+        }
+        if {$worst eq {} || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$pick eq {}} {
+        puts $stream [format "scan_enable %-4s %-10s %-5s pins %5d timed 0" $kind $scene $check [llength $pins]]
+        continue
+      }
+      lassign $pick delay slack name
+      puts $stream [format "scan_enable %-4s %-10s %-5s pins %5d timed %5d %s_ps %7.1f slack_ps %7.1f worst_slack_ps %7.1f %s" \
+        $kind $scene $check [llength $pins] [dict size $timed] [expr {$side eq "max" ? "longest" : "shortest"}] \
+        $delay $slack $worst $name]
+    }
+  }
+
+  # The worst path of each check
+  close $stream
+  report_checks -from $port -scenes shift_slow -path_delay max -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -from $port -scenes shift_fast -path_delay min -fields {slew cap fanout} -digits 1 >> $file
+}

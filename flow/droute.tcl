@@ -22,8 +22,9 @@ set extract_args [list -for_timing -ext_model_file $platform_dir/rcx_patterns.ru
 extract_parasitics {*}$extract_args
 report_figures 8_droute_first [dict create drc_violations $first_violations]
 
-# Repair where setup or either mode's hold misses
-if {[scene_slack $setup_scene max] < 0 || [scene_slack func_fast min] < 0 || [scene_slack shift_fast min] < 0} {
+# Repair where either mode's setup or hold misses
+if {[scene_slack $setup_scene max] < 0 || [scene_slack shift_slow max] < 0 || [scene_slack func_fast min] < 0 ||
+    [scene_slack shift_fast min] < 0} {
   repair_routed_timing -rounds $routed_repair_rounds -setup_margin $setup_margin -hold_margin $routed_hold_margin \
     -hold_args -hold_missed_only -extract_args $extract_args -route_args [list -droute_time_limit $droute_time_limit]
 }

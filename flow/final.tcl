@@ -9,6 +9,7 @@ read_modes 1
 report_figures 9_final [dict create drc_violations [drc_count $pnr_dir/reports/8_eco_drc.rpt]]
 report_paths 9_final
 report_clock_tree $pnr_dir/reports/9_final_clock.rpt
+report_scan_enable $pnr_dir/reports/9_final_scan_enable.rpt
 report_clock_min_period -scale_port_delays > $pnr_dir/reports/9_final_min_period.rpt
 report_cell_usage > $pnr_dir/reports/9_final_cells.rpt
 

@@ -10,8 +10,9 @@ estimate_parasitics -placement
 # Put a buffer at every port, which sign-off asks for and later repairs keep
 buffer_ports -buffer_cell $port_buffer
 
-# Repair slew, capacitance and fanout. The constraints hold scan_en at 0,
-# so its tree is only built when ports under case analysis are let in.
+# Repair slew, capacitance and fanout. The functional constraints hold
+# scan_en at 0, so its tree is only built when ports under case analysis are
+# let in. The shift constraints time it from the clock tree on.
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
