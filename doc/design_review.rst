@@ -68,9 +68,14 @@ that covers it.
        injection bandwidth, and the throughput figure did not show it.
      - serious
      - A standalone acknowledgement is sent only when two releases are owed or 64
-       cycles after the oldest. The throughput figure is the lowest of the ten
-       data-flit rates, host rates included.
-     - bench run ``workload`` (host rate and acknowledgement packet count)
+       cycles after the oldest. The throughput figure is the lowest of the
+       workload's rates, host rates included. The workload made no
+       acknowledgement packet until run S21 added a case in which the host
+       sends to other nodes than those that send to it. The local port then
+       carries 2L/(2L+1) flits per cycle for L-flit packets (0.800 at two
+       flits), which misses one flit per cycle and is listed as a miss.
+     - bench run ``workload`` (host rate and acknowledgement packet count, and
+       the local rates with acknowledgement packets by packet length), run S21
    * - R7
      - The register crossing lost one of two back-to-back writes, read a fabric
        reset as a write, and hung the bus when ``hresetn`` rose before
@@ -121,8 +126,14 @@ that covers it.
        accept an old packet into a new window.
      - serious
      - A full recovery with ``INJECT_STOP``, ``DRAINED`` and ``CLEAR_ALL`` in
-       every node.
-     - bench run ``core_reset`` (recovery with stop, drain and clear)
+       every node. Reopened in Release 1.3: a packet stored for a predecessor
+       that a reset had lost kept ``DRAINED`` low for ever, so the recovery
+       never reached ``CLEAR_ALL``, and the flow from its source stayed
+       blocked. ``DRAINED`` now counts a stored packet only once it can be
+       released, and ``CLEAR_ALL`` discards the rest.
+     - bench run ``core_reset`` (recovery with stop, drain and clear, after a
+       neighbour's reset and after the node's own reset, each with a packet
+       stored for a lost predecessor), run S21
    * - S4
      - After a core reset, ports took flits before the node's position had
        arrived, so heads were routed from the reset position.
@@ -307,3 +318,37 @@ from the gaps that S18 left (run S19).
        ``NACKS`` and ``REPLAYS`` are still not saturated ahead of a core
        reset.
      - bench runs ``link_events``, ``retry`` and ``core_reset``, run S19
+   * - H14
+     - The host offers the head of a packet to a destination whose window is
+       full while its previous packet, to another output, has no tail. The
+       cut marker was written only from the input register, which the head
+       could not enter, so the open packet kept its output. When transit
+       traffic needed that output and the release that the window waited for
+       came in behind it, the router deadlocked.
+     - serious
+     - The local port writes the cut marker, once, as soon as such a head is
+       offered, also while the head waits for its window.
+     - bench run ``credits`` (a head to a full window closes the host's open
+       packet, which transit traffic and the release need), run S21
+   * - H15
+     - A host discard was counted when its flit reached the input register.
+       A flit taken while the port waited behind an earlier packet was
+       counted only when the port moved on, after any ``CLEAR_COUNTERS`` or
+       ``CLEAR_EVENTS`` written in between.
+     - minor
+     - The local port follows the host's packet from a registered copy of
+       ``loc_in`` and counts every kind of discard in the cycle after the
+       deciding flit is taken, a cut in the cycle after its head is offered.
+     - bench run ``regs`` (a fourth flit that is not a tail, and a head to
+       this node, each taken while the port waits), run S21
+   * - H16
+     - The shift constraints held ``scan_en`` at 1, which voided its input
+       delay, so no report gave its delay to the scan enables and the
+       integration notes gave the tester no settle time.
+     - minor
+     - The shift mode times ``scan_en`` as a switching input with the scan
+       budget of each clock, the layout repairs its tree, the final report
+       gives its longest and shortest delays, and the integration notes give
+       the settle time and the capture rule for the two clocks.
+     - sign-off's timing checks in the shift mode, final report
+       ``9_final_scan_enable.rpt``, run R02

@@ -389,22 +389,33 @@ that it feeds.
    * - Chains
      - Clock
      - Flops in each chain
-   * - 0 to 7
+   * - 2, 4 and 6
+     - ``core_clk``
+     - 981
+   * - 0, 1, 3, 5 and 7 to 14
      - ``core_clk``
      - 980
-   * - 8 to 14
-     - ``core_clk``
-     - 979
    * - 15
      - ``hclk``
-     - 428
+     - 431
    * - total
      -
-     - 15,121
+     - 15,134
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable of
 every clock gate, so every gate is open in shift. Hold it low in functional
-operation. The shift mode runs both clocks at 100 MHz (10 ns). Chains 0 to 14
+operation. In the shift mode it is timed as a switching input with the scan
+ports' budget against each clock: change it between 0 and 4,000 ps after the
+mean clock arrival of an edge (258 ps at SS and 159 ps at FF after the
+``core_clk`` pin, 122 ps and 74 ps for ``hclk``). Its buffer tree reaches every
+scan enable within 426 ps at SS, and the shortest path takes 52 ps at FF with
+21 ps of hold slack (run R02). Leave at least one shift period (10 ns) from the
+last shift edge to the capture edge, and again from the capture edge to the
+first shift edge, so that ``scan_en`` has settled at every flop and clock gate
+with more than 5 ns to spare. In the capture cycle pulse ``core_clk`` and
+``hclk`` at least one shift period apart, or only one of them, because the
+paths between the two clocks are bounded at 1,176 ps but have no hold
+check. The shift mode runs both clocks at 100 MHz (10 ns). Chains 0 to 14
 shift on ``core_clk`` and chain 15 on ``hclk``, and the scan ports take 4,000 ps
 outside the block from the mean clock arrival of their chain's clock. In the
 functional mode the scan ports are bounded at 1,176 ps without clock latency

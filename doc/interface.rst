@@ -464,6 +464,15 @@ rules raise the request, and the packet leaves at the next packet boundary of
 the local input, so a host packet in progress can hold it longer. An
 acknowledgement packet is not sequenced and takes no window slot.
 
+An acknowledgement packet takes one cycle of the local input at the node that
+sends it and one cycle of the local output at the node that receives it. The
+local port therefore carries one flit per cycle in each direction only while
+the releases ride in heads, that is, while the host sends to the nodes that
+send to it. Where the host's destinations are other nodes, one acknowledgement
+packet follows every two data packets, and a stream of L-flit packets carries
+2L/(2L+1) flits per cycle on the local input and output: 0.800, 0.857 and 0.889
+for two, three and four flits (run S21).
+
 A release acknowledgement with sequence r from D is taken by the stamping entry
 for D if r lies between the oldest unreleased sequence and the last stamped one,
 and is ignored otherwise. It releases every packet up to r.
