@@ -6,8 +6,11 @@ joins four link ports (north, east, south, west), each behind a PCS outside the
 block, one local port to the host, and an AHB-Lite register port. Every port
 moves one 128-bit flit per ``core_clk`` cycle. This document specifies what you
 see at those ports and registers, fully enough to verify the block from it.
-It describes Release 1.2, and gives the behaviour of Release 1.1 beside it
-where the two differ.
+It describes Release 1.3, and gives the behaviour of Release 1.1 beside it
+where the registers differ. Releases 1.1 and 1.2 also keep ``DRAINED`` low for
+a stored packet that can't be released, write no cut marker for a head that
+waits for its window, and count a host discard only when its flit reaches the
+port's input register (design review, rows S3, H14 and H15).
 
 Coordinates grow to the east (x) and to the north (y). A node is named by its
 mesh position (x, y, 3 bits each) and by its node number (5 bits). Node numbers
