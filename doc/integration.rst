@@ -7,7 +7,7 @@ with twelve fakeram_256x64 macros inside. Its clock trees, scan chains and power
 up to M9 are complete. You place it as one macro, feed its supply on M9, balance
 your clocks against its insertion and time it either with its timing models or
 flat with its netlist and parasitics. The figures below come from the routed
-layout of Release 1.1, run S10, unless a row names another run.
+layout of Release 1.3, run S21, unless a row names another run.
 
 Views
 -----
@@ -106,12 +106,12 @@ Both clock trees lie inside the block. ``core_clk`` enters at the middle of the
 south edge and ``hclk`` on the east edge, and the two clocks are asynchronous
 to each other. The timing models carry the insertion of each tree as the arcs
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of its clock pin. The table
-gives the earliest and latest arrival read from the Liberty models of run S10,
+gives the earliest and latest arrival read from the Liberty models of run S21,
 for a rising edge with a 20 ps transition at the pin, beside the mean arrival at
 the registers with the SDC's port driver (BUFx4_ASAP7_75t_L). The means at SS
 and FF come from the flow's clock report of the routed layout
 (``reports/9_final_clock.rpt``), and the TT means from sign-off's clock check
-of run S10, since that report covers no TT corner.
+of run S21, since that report covers no TT corner.
 
 .. list-table::
    :header-rows: 1
@@ -122,24 +122,24 @@ of run S10, since that report covers no TT corner.
      - ``hclk``, model (ps)
      - ``hclk``, mean (ps)
    * - SS
-     - 196.4 to 283.7
-     - 266.3
-     - 105.2 to 118.0
-     - 124.3
+     - 180.3 to 276.9
+     - 258.1
+     - 105.5 to 117.4
+     - 122.2
    * - TT
-     - 154.1 to 214.9
-     - 202.0
-     - 80.8 to 90.0
-     - 92.7
+     - 141.4 to 211.2
+     - 195.6
+     - 81.2 to 90.1
+     - 91.0
    * - FF
-     - 128.9 to 177.5
-     - 164.8
-     - 66.1 to 74.6
-     - 74.7
+     - 115.1 to 174.3
+     - 159.2
+     - 66.8 to 73.9
+     - 73.6
 
-The clock report gives a skew of 24.7 ps among the ``core_clk`` registers at
-SS and 19.6 ps at FF. The SRAM macros are clocked ahead of their branches on
-purpose, the replay stores by 48 to 65 ps and the reorder banks by 10 to 13 ps
+The clock report gives a skew of 26.9 ps among the ``core_clk`` registers at
+SS and 19.9 ps at FF. The SRAM macros are clocked ahead of their branches on
+purpose, the replay stores by 58 to 74 ps and the reorder banks by 12 to 24 ps
 at SS.
 
 Build your clock trees so that your registers that talk to the block see the
@@ -195,15 +195,15 @@ The block is closed to at least +10 ps of hold slack at FF in both modes,
 because flat timing at a parent reads hold inside a block 4 to 6 ps worse than
 the block alone. A hold slack inside the block that reads up to 6 ps lower at
 the parent than in the block's own figure is therefore expected, and still met.
-Sign-off reads +11.7 ps of hold at FF in both modes, +17.5 ps at TT and
-+22.8 ps at SS (run S10).
+Sign-off reads +11.6 ps of hold at FF in both modes, +20.1 ps at TT and
++25.5 ps at SS (run S21).
 
 The margin is set by a post-route ECO. It extracts the routed layout as
 sign-off does, repairs hold at FF to 12 ps with its cells kept off the paths
 that are tight for setup at SS, mends at SS the slews that its cells break, and
 routes only the nets it has changed. The hold
-cells number 2,620 of the block's 53,556 cells, 1,802 of them on the port
-registers and 451 on scan inputs (hold cell census). The design plan explains
+cells number 2,733 of the block's 53,977 cells, 1,956 of them on the port
+registers and 485 on scan inputs (hold cell census). The design plan explains
 the margin and the ECO in section Hold margin.
 
 Resets and configuration
@@ -270,8 +270,8 @@ edges and in y on the east and west edges.
      - 331
    * - east
      - M4, M6
-     - ``ahb_*`` (87) from 10.3 to 87.5, with ``hresetn`` at 76.0 and ``hclk``
-       at 76.4, then ``link_e_*`` (331) from 88.7 to 152.0
+     - ``ahb_*`` (87) from 10.3 to 87.5, with ``hresetn`` at 74.8 and ``hclk``
+       at 75.2, then ``link_e_*`` (331) from 88.7 to 152.0
      - 420
    * - south
      - M5, M7
@@ -297,7 +297,7 @@ Power
 -----
 
 The supply pins are the M9 straps of the block's grid, 32 of VDD and 32 of VSS.
-In the abstract of run S10 (as of G01) each strap is 1.9 um wide and runs from y = 2.151 um
+In the abstract of run S21 (as of G01) each strap is 1.9 um wide and runs from y = 2.151 um
 to y = 174.969 um. The straps of each net stand at a 6 um pitch, and the two
 nets alternate 3 um apart (VDD centred at x = 6.66 um plus multiples of 6 um,
 VSS at 3.66 um plus multiples of 6 um). The LEF names the supply pins, and the
@@ -323,21 +323,21 @@ computed statically at TT (0.7 V) with the workload's power, against a limit of
      - Worst point
      - Run
    * - assumed map
-     - 1.08% (7.53 mV)
-     - 1.62% (11.4 mV)
+     - 1.04% (7.25 mV)
+     - 1.64% (11.5 mV)
      - VSS at the south-west reorder bank (``u_reorder.bank0.high.macro``,
        10.52, 42.384 um), about 30 um from the nearest VSS bump
-     - S10
+     - S22
    * - phases swapped (VSS bumps half a pitch in)
-     - 1.44% (10.1 mV)
-     - 0.81% (5.67 mV)
+     - 1.46% (10.2 mV)
+     - 0.84% (5.89 mV)
      - VDD at the same reorder bank
-     - S10 layout, ``make ir-variants``
+     - S21 layout, ``make ir-variants``
    * - assumed map without the VSS bump at (40, 40) um
-     - 1.08% (7.53 mV)
-     - 2.32% (16.2 mV)
+     - 1.04% (7.25 mV)
+     - 2.36% (16.5 mV)
      - VSS at the same reorder bank
-     - S10 layout, ``make ir-variants``
+     - S21 layout, ``make ir-variants``
 
 ``make ir-variants`` runs the two alternatives. The VSS drop is the one to
 watch, because the VSS bumps start a whole pitch in from the die's corner,
@@ -354,18 +354,18 @@ figure and the drop.
      - Value
      - Run
    * - whole block under the workload
-     - 86.33 mW
-     - S10
+     - 86.60 mW
+     - S22
    * - twelve macros under the workload
      - 62.96 mW, about 5.2 mW each
-     - S10
-   * - standard cells under the workload (clock 6.92, sequential 8.30,
-       combinational 8.15)
-     - 23.4 mW
-     - S10
+     - S22
+   * - standard cells under the workload (clock 7.15, sequential 8.30,
+       combinational 8.19)
+     - 23.6 mW
+     - S22
    * - standard cells idle, against the workload in the same check
-     - 0.737 mW against 26.7 mW, 2.8% (limit 15%)
-     - S10
+     - 0.697 mW against 27.0 mW, 2.6% (limit 15%)
+     - S21
 
 The idle-power check runs its own power analysis of the standard cells with the
 typical corner's parasitics and the activity of each bench window, so its
@@ -421,7 +421,7 @@ outside the block from the mean clock arrival of their chain's clock. In the
 functional mode the scan ports are bounded at 1,176 ps without clock latency
 and have no hold check. The order of the flops in each chain is listed in the
 layout's scan chain report (``build/pnr/reports/scan_chains.txt``), and the
-scan flush check shifts through every chain of the routed netlist (S10).
+scan flush check shifts through every chain of the routed netlist (S21).
 
 The SRAM contents are not tested by this block, and the block has no test
 access of its own to its macros. The chip's memory test must cover the twelve
@@ -447,7 +447,7 @@ Limits of the views
 Keep these limits in mind when you time and sign off the chip with the views:
 
 * The platform has one set of extraction rules, so the three SPEF files carry
-  the same resistance and capacitance (90.74 pF in each in run S10, the sum
+  the same resistance and capacitance (89.68 pF in each in run S21, the sum
   of the nets' total capacitance).
   The spread between the corners is that of the cells only.
 * The timing models describe the functional mode alone. Time the shift mode

@@ -410,3 +410,41 @@ every later run with it.
      - 0
      - 9,963 / 9,971
      - ``s20_clean_signoff.rst``
+   * - R02
+     - Release 1.3 RTL (commit fd62da9), 45,832 cells at synthesis
+     - new run from synthesis to GDS with ``scan_en`` timed in the shift
+       mode, after two trial layouts (Release 1.2 RTL, and Release 1.3 RTL
+       with ``scan_en`` held)
+     - +70.9 (flow's report)
+     - 0
+     - +9.9 (flow), +11.5 (post-route ECO's check at FF)
+     - 0
+     - 0
+     - 10,032
+     - ``r02_release13_layout.rst``
+   * - S21
+     - commit 7377047, clean checkout, the layout of R02 byte for byte
+     - ``make signoff`` with ``--record``: own checks and census passed,
+       SIGNOFF OPEN on the rate goal alone, hand-off check failed on that
+       verdict; power read low (77.53 mW) over the stretched workload run
+     - +73.3 (sign-off, extracted)
+     - 0
+     - +11.6 (FF, both modes)
+     - 0
+     - 0
+     - 10,032
+     - ``s21_release13_signoff.rst``
+   * - S22
+     - commit a63cd7c, clean checkout, the layout of R02 byte for byte
+     - ``make signoff`` with ``--record`` and the power's activity ending
+       with the full-load part: SIGNOFF FAIL on two goals, the rate (0.800)
+       and power (86.60 mW against 86.5); every other check, own check and
+       the census passed
+     - +73.3 (sign-off, extracted)
+     - 0
+     - +11.6 (FF, both modes)
+     - 0
+     - 0
+     - 10,032
+     - ``s22_release13_signoff.rst``
+
