@@ -398,6 +398,11 @@ A head to destination D is taken only while fewer than four packets to D are
 unreleased, that is, stamped but not covered by a release acknowledgement from D.
 Until then ``loc_in_ready`` stays low and the head waits at the port.
 
+The window check costs input cycles. Heads taken but not yet stamped count as
+unreleased here. ``loc_in_ready`` is low for one cycle after each head that
+leaves its destination with four packets unreleased. While any destination has
+four packets unreleased, the input takes at most one flit every two cycles.
+
 The local port discards the following, counts each packet in ``HOST_ERRORS`` and
 keeps ``loc_in_ready`` running:
 
@@ -472,9 +477,12 @@ sends it and one cycle of the local output at the node that receives it. The
 local port therefore carries one flit per cycle in each direction only while
 the releases ride in heads, that is, while the host sends to the nodes that
 send to it. Where the host's destinations are other nodes, one acknowledgement
-packet follows every two data packets, and a stream of L-flit packets carries
-2L/(2L+1) flits per cycle on the local input and output: 0.800, 0.857 and 0.889
-for two, three and four flits (run S21).
+packet follows every two data packets. A stream of L-flit packets then carries
+at most 2L/(2L+1) flits per cycle on the local input and output: 0.800, 0.857
+and 0.889 for two, three and four flits (run S21). That figure holds only
+while no destination of the host has four packets unreleased (see
+`Injection`_) and no link input is overrun. Each overrun costs a go-back-N
+round trip on its link, and the link has no other back-pressure.
 
 A release acknowledgement with sequence r from D is taken by the stamping entry
 for D if r lies between the oldest unreleased sequence and the last stamped one,
