@@ -17,7 +17,11 @@ set unit_gate_count 7
 set unit_gate_height 3.0
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# The tree builder puts a root buffer on every clock net that it builds on,
+# also behind each of the 1,006 clock gates that synthesis adds, where it
+# drives about 15 registers. BUFx12 does that for 0.9 mW less than BUFx24
+# under the workload, and leaves the tree about 20 ps later (run R03).
+set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set port_skew_limit 30
 
