@@ -162,7 +162,8 @@ in the record of run E02. H8 came from review draws of the mutant check after
 the ECO (run M01) and is fixed in the Release 1.2 bench, and H9 and H10 from
 the survivors and weaknesses that M01 left (run M02). H11 and H12 came from
 reading the RTL and from the gaps that M02 left (runs M03 and S18), and H13
-from the gaps that S18 left (run S19).
+from the gaps that S18 left (run S19). H17 came from review draws of mutants
+on the Release 1.3 RTL (run M04).
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +353,11 @@ from the gaps that S18 left (run S19).
        the settle time and the capture rule for the two clocks.
      - sign-off's timing checks in the shift mode, final report
        ``9_final_scan_enable.rpt``, run R02
+   * - H17
+     - The idle clock gate check read each gate wrapper's ``enable`` port, so a
+       gate cell whose ``ENA`` pin is held at 1 kept its unit clocked in idle
+       and passed it (survivor of a review draw of mutants at seed 2).
+     - minor
+     - The check reads each gate cell's ``ENA`` and ``SE`` pins, which the
+       cell latches.
+     - ``make gates-idle`` on a copy of the RTL with that pin held, run M04

@@ -7,7 +7,7 @@ with twelve fakeram_256x64 macros inside. Its clock trees, scan chains and power
 up to M9 are complete. You place it as one macro, feed its supply on M9, balance
 your clocks against its insertion and time it either with its timing models or
 flat with its netlist and parasitics. The figures below come from the routed
-layout of Release 1.3, run S21, unless a row names another run.
+layout of Release 1.3, run S24, unless a row names another run.
 
 Views
 -----
@@ -106,12 +106,12 @@ Both clock trees lie inside the block. ``core_clk`` enters at the middle of the
 south edge and ``hclk`` on the east edge, and the two clocks are asynchronous
 to each other. The timing models carry the insertion of each tree as the arcs
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of its clock pin. The table
-gives the earliest and latest arrival read from the Liberty models of run S21,
+gives the earliest and latest arrival read from the Liberty models of run S24,
 for a rising edge with a 20 ps transition at the pin, beside the mean arrival at
 the registers with the SDC's port driver (BUFx4_ASAP7_75t_L). The means at SS
 and FF come from the flow's clock report of the routed layout
 (``reports/9_final_clock.rpt``), and the TT means from sign-off's clock check
-of run S21, since that report covers no TT corner.
+of run S24, since that report covers no TT corner.
 
 .. list-table::
    :header-rows: 1
@@ -122,24 +122,24 @@ of run S21, since that report covers no TT corner.
      - ``hclk``, model (ps)
      - ``hclk``, mean (ps)
    * - SS
-     - 180.3 to 276.9
-     - 258.1
-     - 105.5 to 117.4
-     - 122.2
+     - 180.9 to 278.0
+     - 256.2
+     - 107.4 to 119.0
+     - 120.5
    * - TT
-     - 141.4 to 211.2
-     - 195.6
-     - 81.2 to 90.1
-     - 91.0
+     - 142.2 to 209.1
+     - 191.7
+     - 81.1 to 89.7
+     - 88.4
    * - FF
-     - 115.1 to 174.3
-     - 159.2
-     - 66.8 to 73.9
-     - 73.6
+     - 113.8 to 171.9
+     - 154.1
+     - 65.7 to 72.4
+     - 70.8
 
-The clock report gives a skew of 26.9 ps among the ``core_clk`` registers at
-SS and 19.9 ps at FF. The SRAM macros are clocked ahead of their branches on
-purpose, the replay stores by 58 to 74 ps and the reorder banks by 12 to 24 ps
+The clock report gives a skew of 27.5 ps among the ``core_clk`` registers at
+SS and 25.7 ps at FF. The SRAM macros are clocked ahead of their branches on
+purpose, the replay stores by 55 to 71 ps and the reorder banks by 21 to 29 ps
 at SS.
 
 Build your clock trees so that your registers that talk to the block see the
@@ -195,15 +195,15 @@ The block is closed to at least +10 ps of hold slack at FF in both modes,
 because flat timing at a parent reads hold inside a block 4 to 6 ps worse than
 the block alone. A hold slack inside the block that reads up to 6 ps lower at
 the parent than in the block's own figure is therefore expected, and still met.
-Sign-off reads +11.6 ps of hold at FF in both modes, +20.1 ps at TT and
-+25.5 ps at SS (run S21).
+Sign-off reads +12.1 ps of hold at FF in both modes, +19.1 ps at TT and
++27.5 ps at SS (run S24).
 
 The margin is set by a post-route ECO. It extracts the routed layout as
 sign-off does, repairs hold at FF to 12 ps with its cells kept off the paths
 that are tight for setup at SS, mends at SS the slews that its cells break, and
 routes only the nets it has changed. The hold
-cells number 2,733 of the block's 53,977 cells, 1,956 of them on the port
-registers and 485 on scan inputs (hold cell census). The design plan explains
+cells number 2,756 of the block's 54,146 cells, 1,952 of them on the port
+registers and 467 on scan inputs (hold cell census). The design plan explains
 the margin and the ECO in section Hold margin.
 
 Resets and configuration
@@ -297,7 +297,7 @@ Power
 -----
 
 The supply pins are the M9 straps of the block's grid, 32 of VDD and 32 of VSS.
-In the abstract of run S21 (as of G01) each strap is 1.9 um wide and runs from y = 2.151 um
+In the abstract of run S24 (as of G01) each strap is 1.9 um wide and runs from y = 2.151 um
 to y = 174.969 um. The straps of each net stand at a 6 um pitch, and the two
 nets alternate 3 um apart (VDD centred at x = 6.66 um plus multiples of 6 um,
 VSS at 3.66 um plus multiples of 6 um). The LEF names the supply pins, and the
@@ -323,21 +323,21 @@ computed statically at TT (0.7 V) with the workload's power, against a limit of
      - Worst point
      - Run
    * - assumed map
-     - 1.04% (7.25 mV)
+     - 1.03% (7.20 mV)
      - 1.64% (11.5 mV)
      - VSS at the south-west reorder bank (``u_reorder.bank0.high.macro``,
        10.52, 42.384 um), about 30 um from the nearest VSS bump
-     - S22
+     - S24
    * - phases swapped (VSS bumps half a pitch in)
      - 1.46% (10.2 mV)
-     - 0.84% (5.89 mV)
+     - 0.87% (6.10 mV)
      - VDD at the same reorder bank
-     - S21 layout, ``make ir-variants``
+     - R03 layout, ``make ir-variants``
    * - assumed map without the VSS bump at (40, 40) um
-     - 1.04% (7.25 mV)
-     - 2.36% (16.5 mV)
+     - 1.03% (7.20 mV)
+     - 2.34% (16.4 mV)
      - VSS at the same reorder bank
-     - S21 layout, ``make ir-variants``
+     - R03 layout, ``make ir-variants``
 
 ``make ir-variants`` runs the two alternatives. The VSS drop is the one to
 watch, because the VSS bumps start a whole pitch in from the die's corner,
@@ -354,18 +354,18 @@ figure and the drop.
      - Value
      - Run
    * - whole block under the workload
-     - 86.60 mW
-     - S22
+     - 85.69 mW
+     - S24
    * - twelve macros under the workload
      - 62.96 mW, about 5.2 mW each
-     - S22
-   * - standard cells under the workload (clock 7.15, sequential 8.30,
-       combinational 8.19)
-     - 23.6 mW
-     - S22
+     - S24
+   * - standard cells under the workload (clock 6.23, sequential 8.29,
+       combinational 8.21)
+     - 22.7 mW
+     - S24
    * - standard cells idle, against the workload in the same check
-     - 0.697 mW against 27.0 mW, 2.6% (limit 15%)
-     - S21
+     - 0.732 mW against 25.9 mW, 2.8% (limit 15%)
+     - S24
 
 The idle-power check runs its own power analysis of the standard cells with the
 typical corner's parasitics and the activity of each bench window, so its
@@ -406,10 +406,10 @@ that it feeds.
 every clock gate, so every gate is open in shift. Hold it low in functional
 operation. In the shift mode it is timed as a switching input with the scan
 ports' budget against each clock: change it between 0 and 4,000 ps after the
-mean clock arrival of an edge (258 ps at SS and 159 ps at FF after the
-``core_clk`` pin, 122 ps and 74 ps for ``hclk``). Its buffer tree reaches every
-scan enable within 426 ps at SS, and the shortest path takes 52 ps at FF with
-21 ps of hold slack (run R02). Leave at least one shift period (10 ns) from the
+mean clock arrival of an edge (256 ps at SS and 154 ps at FF after the
+``core_clk`` pin, 121 ps and 71 ps for ``hclk``). Its buffer tree reaches every
+scan enable within 557 ps at SS, and the shortest path takes 48 ps at FF with
+16 ps of hold slack (run R03). Leave at least one shift period (10 ns) from the
 last shift edge to the capture edge, and again from the capture edge to the
 first shift edge, so that ``scan_en`` has settled at every flop and clock gate
 with more than 5 ns to spare. In the capture cycle pulse ``core_clk`` and
@@ -421,7 +421,7 @@ outside the block from the mean clock arrival of their chain's clock. In the
 functional mode the scan ports are bounded at 1,176 ps without clock latency
 and have no hold check. The order of the flops in each chain is listed in the
 layout's scan chain report (``build/pnr/reports/scan_chains.txt``), and the
-scan flush check shifts through every chain of the routed netlist (S21).
+scan flush check shifts through every chain of the routed netlist (S24).
 
 The SRAM contents are not tested by this block, and the block has no test
 access of its own to its macros. The chip's memory test must cover the twelve
@@ -447,7 +447,7 @@ Limits of the views
 Keep these limits in mind when you time and sign off the chip with the views:
 
 * The platform has one set of extraction rules, so the three SPEF files carry
-  the same resistance and capacitance (89.68 pF in each in run S21, the sum
+  the same resistance and capacitance (89.49 pF in each in run S24, the sum
   of the nets' total capacitance).
   The spread between the corners is that of the cells only.
 * The timing models describe the functional mode alone. Time the shift mode

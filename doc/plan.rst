@@ -697,4 +697,7 @@ of tracks about five times later.
 The clock tree is built from the middle of the south edge. The seven unit clock
 gates sit near its root, and the SRAM clock pins are hung on their unit's gated
 branch after the tree is built, with the replay macros clocked ahead of the
-flops (R10).
+flops (R10). The tree builder puts its root buffer on every clock net that it
+builds on, also behind each clock gate that synthesis adds, where about 15
+registers hang. The root buffer is therefore a BUFx12, which draws 0.9 mW less
+under the workload than a BUFx24 there (run R03).

@@ -448,3 +448,49 @@ every later run with it.
      - 10,032
      - ``s22_release13_signoff.rst``
 
+   * - R03
+     - Release 1.3 RTL (commit 37290a6), the synthesis of R02
+     - the power goal: sign-off's power check on R02, four trials from the
+       stage that each changes (power recovery at global route, three clock
+       tree buffers), the third kept (BUFx12 root buffer, commit 9f71875)
+     - +58.0 (flow's report), +57.1 (sign-off, extracted)
+     - 0
+     - +12.2 (flow), +12.1 (sign-off, FF)
+     - 0
+     - 0
+     - 9,911
+     - ``r03_clock_root_buffer.rst``
+   * - M04
+     - commit 9f71875, the Release 1.3 RTL and bench
+     - review draws of sign-off's mutant check (seeds 2 and 3): 93.3% and
+       96.7% caught, 95.0% in control logic; the idle gate check reads the
+       gate cells' pins (commit e41d638)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``m04_release13_review.rst``
+   * - S23
+     - commit 9f71875, clean checkout, the layout of R03 byte for byte
+     - ``make signoff`` with ``--record`` while other runs loaded the machine:
+       SIGNOFF FAIL on ``gatesim`` alone (the gate-level ``retry`` run timed
+       out after 20 minutes), the rate goal open, power 85.69 mW
+     - +57.1 (sign-off, extracted)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 9,911
+     - ``s24_release13_signoff.rst``
+   * - S24
+     - commit e41d638, clean checkout, the layout of R03 byte for byte
+     - ``make signoff`` with ``--record`` and nothing else running
+     - +57.1 (sign-off, extracted)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 9,911
+     - ``s24_release13_signoff.rst``
