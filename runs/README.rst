@@ -483,14 +483,26 @@ every later run with it.
      - 0
      - 0
      - 9,911
-     - ``s24_release13_signoff.rst``
+     - ``s25_release13_signoff.rst``
    * - S24
      - commit e41d638, clean checkout, the layout of R03 byte for byte
-     - ``make signoff`` with ``--record`` and nothing else running
+     - ``make signoff`` with ``--record`` and nothing else running: SIGNOFF
+       FAIL on ``gatesim`` alone, the ``retry`` run timed out again; every
+       figure equal to S23's
      - +57.1 (sign-off, extracted)
      - 0
      - +12.1 (FF, both modes)
      - 0
      - 0
      - 9,911
-     - ``s24_release13_signoff.rst``
+     - ``s25_release13_signoff.rst``
+   * - S25
+     - commit 2f11315, clean checkout, every time-out doubled
+     - ``make signoff`` with ``--record``: see the record
+     - +57.1 (sign-off, extracted)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 9,911
+     - ``s25_release13_signoff.rst``
