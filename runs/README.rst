@@ -498,7 +498,10 @@ every later run with it.
      - ``s25_release13_signoff.rst``
    * - S25
      - commit 2f11315, clean checkout, every time-out doubled
-     - ``make signoff`` with ``--record``: see the record
+     - ``make signoff`` with ``--record`` (79 minutes): SIGNOFF OPEN, every
+       check passed but the rate goal, which ``signoff/pending`` lists; every
+       own check and the census passed; the hand-off check failed on the
+       verdict, as designed
      - +57.1 (sign-off, extracted)
      - 0
      - +12.1 (FF, both modes)

@@ -86,11 +86,38 @@ the previous session, and the flow alone took 11.6 minutes, against about 5.
      - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
 
-The gate-level ``retry`` run was then started alone from S24's compiled
-bench, to measure it (see S25).
+The gate-level ``retry`` run of seed 1 was then started from S24's compiled
+bench, with the command line that sign-off wrote, while S25 ran beside it. It
+passed ("run retry: 410773 cycles, 67889 packets, 0 missing, 0 errors",
+BENCH PASS) after 1,460 s of wall time, 483 us of simulated time at 331 ns
+a second. The run is 483 us long on the RTL as well, so the time-out came
+from the simulation's speed on this machine, which ranged from 220 to 420 ns
+a second over S24's other gate-level runs, and not from a hang.
 
 S25: commit 2f11315
 -------------------
 
 The commit sets ``patience = 2`` in the sign-off configuration, which doubles
 every time-out of the command.
+It ran from 01:46 to 03:05 (79 minutes), beside the measurement of the
+``retry`` run above for its first half hour and nothing else after it. All 13
+own checks and the hold cell census passed. The sign-off:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 245 s
+   PASS  slack        36 of 36 items passed, 503 s
+   PASS  rtl          7 of 7 items passed, 1458 s
+   PASS  power        4 of 4 items passed, 2140 s
+   PASS  ir           2 of 2 items passed, 3266 s
+   PASS  gatesim      24 of 24 items passed, 3406 s
+   PASS  drc          3 of 3 items passed, 3480 s
+   PASS  mutants      2 of 2 items passed, 3667 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   SIGNOFF OPEN grysbok_rtr (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The gate-level ``retry`` runs took 1,210 to 1,407 s each and passed. The one
+open item is the rate goal that ``signoff/pending`` lists
+(``bench_port_flits_per_cycle`` 0.8). Every figure of the report equals S24's
+but the RTL simulation's time, and ``runs/signoff.csv`` now holds this run's
+figures. The hand-off check failed on the OPEN verdict, as it must.

@@ -18,19 +18,19 @@ grysbok_rtr,bench_port_flits_per_cycle,0.8
 grysbok_rtr,bench_workload_done_ns,10179.1
 grysbok_rtr,bench_workload_end_ns,9580.3
 grysbok_rtr,bench_workload_start_ns,2524.3
-grysbok_rtr,cell_area_um2,10032.4
+grysbok_rtr,cell_area_um2,9911.03
 grysbok_rtr,core_area_um2,32920.5
 grysbok_rtr,die_area_um2,34508.6
 grysbok_rtr,excepted_endpoints,49785
 grysbok_rtr,exceptions,19
-grysbok_rtr,hold_slack_ns,0.01161
+grysbok_rtr,hold_slack_ns,0.01214
 grysbok_rtr,max_delays_ns,11.176
 grysbok_rtr,period_ns,1.176
-grysbok_rtr,power_mw,86.5981
-grysbok_rtr,setup_slack_ns,0.073251
+grysbok_rtr,power_mw,85.6872
+grysbok_rtr,setup_slack_ns,0.057085
 grysbok_rtr,synth_cells,45820
 grysbok_rtr,timed_endpoints,82061
-grysbok_rtr,wire_length_um,532005
+grysbok_rtr,wire_length_um,532151
 grysbok_rtr_host_event,bench_ack_packets,0
 grysbok_rtr_host_event,bench_idle_end_ns,8312.6
 grysbok_rtr_host_event,bench_idle_start_ns,2434.1
